@@ -130,9 +130,9 @@ thru_out_data and thru_out_valid show, after the third rising edge of core_clk, 
 Pre-trigger
 -----------
 
-For each polarization the energy is the sum of the squares of the last 2N taken samples, where N is PT_PAIRS, updated on each taken pair. A polarization exceeds in a cycle when a pair is taken in it and the energy that includes that pair is greater than its PT_THRESH register. A polarization is held from a cycle in which it exceeds through the next W-1 cycles, where W is PT_COINC.window. A candidate arises in a cycle in which at least PT_COINC.count polarizations are held and fewer were held in the cycle before.
+For each polarization the energy is the sum of the squares of the last 2N taken samples, where N is PT_PAIRS, updated on each taken pair. A polarization exceeds in a cycle when a pair is taken in it and the energy that includes that pair is greater than its PT_THRESH register, compared as unsigned numbers. A polarization is held from a cycle in which it exceeds through the next W-1 cycles, where W is PT_COINC.window. A candidate arises in a cycle in which at least PT_COINC.count polarizations are held and fewer were held in the cycle before.
 
-For each candidate trig_flag is high for one cycle, with trig_pol giving the polarizations held in the candidate's cycle (bit p for polarization p). The flag is high in the eighth cycle after the rising edge at which the pair that completed the candidate was taken, so the latency measured from that edge to the edge that shows trig_flag is 8 cycles. trig_flag does not depend on CTRL.enable or on the window state.
+For each candidate trig_flag is high for one cycle, with trig_pol giving the polarizations held in the candidate's cycle (bit p for polarization p). If edge t takes the pair that completes the candidate, trig_flag is launched by edge t+8 and is high from edge t+8 to edge t+9, so the latency is 8 cycles. trig_flag does not depend on CTRL.enable or on the window state.
 
 Energies start from zero after reset, as if the samples before it were zero.
 
@@ -144,12 +144,12 @@ Each polarization has a ring of 768 words. A word holds four consecutive samples
 The candidate word is the word that holds the pair that completed the candidate. A window is the 128 words from PT_PRE words before the candidate word. A candidate is taken when all of the following hold:
 
 - CTRL.enable is 1.
-- No window is frozen.
+- No window is held (taken and still filling, frozen, copied, classified or read out).
 - The contiguous count of the candidate word is at least PT_PRE.
 
 The ring position starts at 0 after reset and advances by one word, modulo 768. When the next position is the first word of the frozen window, the writer jumps to the word after the window. Each word carries a contiguous count: the number of words written in unbroken ring order just before it, capped at 128. It is 0 for the first word after reset and for the first word after a jump.
 
-A candidate that is not taken is counted in COUNT_BUSY (a window was frozen, or classification or readout is under way) or COUNT_STALE (too few contiguous words). A taken candidate is counted in COUNT_TAKEN. The window is frozen once its last word has been written. From then until it is released, the write pointer skips its 128 words, so recording goes on around it and no sample is lost. A window is released when the classifier rejects it, when the descriptors are refused, or when the last readout beat is taken.
+A candidate that is not taken while CTRL.enable is 1 is counted in COUNT_BUSY (a window was held) or else in COUNT_STALE (too few contiguous words). A taken candidate is counted in COUNT_TAKEN. The window is frozen once its last word has been written. From then until it is released, the write pointer skips its 128 words, so recording goes on around it and no sample is lost. A window is released when the classifier rejects it, when the descriptors are refused, or when the last readout beat is taken.
 
 Classifier
 ----------
@@ -190,11 +190,11 @@ An accepted window leaves as 193 beats on ro_data. Beat 0 is the trigger word:
    * - [47:24]
      - score
    * - [63:48]
-     - COUNT_TAKEN at the candidate, modulo 2^16
+     - COUNT_TAKEN including this window, modulo 2^16
    * - [79:64]
-     - COUNT_BUSY, modulo 2^16
+     - COUNT_BUSY at the candidate, modulo 2^16
    * - [95:80]
-     - COUNT_STALE, modulo 2^16
+     - COUNT_STALE at the candidate, modulo 2^16
    * - [127:96]
      - PT_PRE in [102:96], 0 above
 
@@ -322,7 +322,7 @@ Registers are 32 bits wide at 4-byte addresses. A write applies the bytes that a
      - DESC_QUANT[l]
      - RW
      - 0
-     - [7:0] mult, [12:8] shift, [16] relu
+     - [7:0] mult (unsigned), [12:8] shift, [16] relu
    * - 0x8000 + 128 t + 4 j
      - WEIGHT[t][j]
      - RW
@@ -339,7 +339,7 @@ Accesses that meet
 - A write to the descriptors or the weight space while STATUS.busy is 1, or while the memories are under MBIST, is refused. Reads there are refused alike. Software clears CTRL.enable and waits for STATUS.busy to fall before it loads weights.
 - A write and a read that are pending together are done write first, so the read returns the new value.
 - Registers read by the core (CTRL, IN_SHIFT, PT_*, SCORE_THRESH) may change at any time. A change takes effect within three cycles, and a pre-trigger setting changed while energy is above threshold can raise or drop a candidate at that point.
-- A candidate while a window is frozen, copied, classified or read out is dropped and counted in COUNT_BUSY.
+- A candidate while a window is held (filling, frozen, copied, classified or read out) is dropped and counted in COUNT_BUSY.
 - The window copy and readout read the trace macros that the writer is not using. A read that meets a write on one macro waits one cycle. Recording is never delayed.
 - Readout backpressure stalls only the readout. The window stays frozen until the last beat is taken, and candidates meanwhile count in COUNT_BUSY.
 
@@ -368,7 +368,7 @@ Each domain has its own reset. core_rst_n and axi_aresetn are asserted asynchron
 - An access accepted before core_rst_n asserts completes once axi_aresetn is high. A write whose effect was lost to the core reset (a weight commit, or a register that the reset then cleared) responds SLVERR; a read returns 0 with SLVERR.
 - ro_valid and thru_out_valid go to 0 as soon as core_rst_n asserts. trig_flag is 0 during core reset.
 - The first access after a reset ends is accepted normally: an AXI address may be presented in the first axi_aclk cycle after both resets are high, and ro_ready and adc_valid are taken from the first core_clk cycle after core_rst_n rises plus the synchronizer (two cycles).
-- MBIST contents of the memories are lost on any run. Contents of the weight memory survive a core reset, because macros have no reset.
+- An MBIST run overwrites every macro, so their contents are lost. Contents of the weight memory survive a core reset, because macros have no reset.
 
 TAP and MBIST
 -------------
