@@ -125,7 +125,7 @@ Polarization p (0 to 2) takes adc_data[24p+23:24p]. Bits [24p+11:24p] are the ea
 Through-bus
 -----------
 
-thru_out_data and thru_out_valid show, after the third rising edge of core_clk, what thru_in_data and thru_in_valid held at the first. The latency is three cycles for every pattern of valid. The block does not look at the data. thru_out_valid is 0 while core_rst_n is low and for three cycles after reset ends; thru_out_data is then don't-care.
+thru_out_data and thru_out_valid show, after the third rising edge of core_clk, what thru_in_data and thru_in_valid held at the first. The latency is three cycles for every pattern of valid. The block does not look at the data. thru_out_valid is 0 while the core is in reset, and thru_in_valid is not taken then, so the first valid output comes three cycles after the first valid input taken after reset. thru_out_data is don't-care while thru_out_valid is 0.
 
 Pre-trigger
 -----------
@@ -227,7 +227,7 @@ Registers are 32 bits wide at 4-byte addresses. A write applies the bytes that a
      - STATUS
      - RO, W1C on [3]
      - 0
-     - [0] frozen, [1] busy (copy or classification), [2] readout, [3] desc_error, [4] last decision was accept
+     - [0] frozen, [1] busy (a taken window filling, copied or classified), [2] readout, [3] desc_error, [4] last decision was accept
    * - 0x000C
      - IN_SHIFT
      - RW
@@ -367,7 +367,7 @@ Each domain has its own reset. core_rst_n and axi_aresetn are asserted asynchron
 - While core_rst_n or axi_aresetn is low, axi_awready, axi_wready and axi_arready are 0, and go to 0 as soon as either reset asserts, without waiting for an edge. axi_bvalid and axi_rvalid go to 0 as soon as axi_aresetn asserts.
 - An access accepted before core_rst_n asserts completes once axi_aresetn is high. A write whose effect was lost to the core reset (a weight commit, or a register that the reset then cleared) responds SLVERR; a read returns 0 with SLVERR.
 - ro_valid and thru_out_valid go to 0 as soon as core_rst_n asserts. trig_flag is 0 during core reset.
-- The first access after a reset ends is accepted normally: an AXI address may be presented in the first axi_aclk cycle after both resets are high, and ro_ready and adc_valid are taken from the first core_clk cycle after core_rst_n rises plus the synchronizer (two cycles).
+- The core leaves reset at the second rising edge of core_clk after core_rst_n rises, and takes adc_valid, thru_in_valid and ro_ready from the next edge on. The AXI logic leaves reset at the second rising edge of axi_aclk after the later of axi_aresetn and core_rst_n rises, and may accept an address at the next edge. An access presented in the first cycle after that is accepted normally.
 - An MBIST run overwrites every macro, so their contents are lost. Contents of the weight memory survive a core reset, because macros have no reset.
 
 TAP and MBIST

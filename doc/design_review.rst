@@ -1,0 +1,119 @@
+kiewa-trg design review
+=======================
+
+Before design work the specification was reviewed against the requirements alone. Each pass looked for one kind of failure (ordinary operation, limits and mode changes, budgets), and every finding was worked through as a concrete case. The rows R1 to R16 are that review. The rows S1 to S5 come from a second reading of the specification, in which the cases were worked by hand with no run. Every fix below is in the specification, and the last column names the testbench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R1
+     - Broadcast, 8 x 8 multiply and 24-bit add in one PE stage take about 840 ps at SS with RVT against 714 ps. Closing it with SLVT on half the array puts 32% of the cells on SLVT, over the 28% cap.
+     - serious
+     - A product register in every PE, and the PE kept as its own module through synthesis.
+     - placed timing with SLVT share
+   * - R2
+     - The swaps of one pass span 9 clock edges (7 rows of skew and the mid-row register), so no single edge can load the next tile. A bubble per pass would add 1,824 cycles and miss 17,000.
+     - serious
+     - The shadow load enable travels with the row skew, one pass ahead of the swap. The right half loads and swaps one cycle later, and token and clear pass the mid-row register.
+     - workload, with an assertion that every PE uses its own pass's tile
+   * - R3
+     - A score layer of 48 one-cycle passes needs a new tile on every edge while row 7 swaps 7 edges after row 0, and the depth-8 loop would end with 8 partial scores.
+     - serious
+     - The score layer runs as ordinary 8-cycle passes with one live position (384 cycles).
+     - workload, classify cycles and bit-exact score
+   * - R4
+     - A window released 16 words before the writer reaches it lets the next candidate take 48 of its old words. A candidate 20 cycles after reset takes 54 unwritten words.
+     - serious
+     - A candidate is taken only when the words written contiguously since reset or the last skip (capped at 128) reach PT_PRE. Refused candidates are counted.
+     - contiguity
+   * - R5
+     - conv2's output 127 needs inputs 127 to 134, and word 16 of one channel is word 0 of the next, so 7 of every 128 outputs read the next channel instead of padding.
+     - serious
+     - The rotator zeroes every tap outside the channel, from the descriptor's padding field.
+     - workload, descriptors (padding at both ends)
+   * - R6
+     - With one tile per weight address the reference network needs 345 to 444 tiles at 6 to 11 columns, over 256, and 9 to 11 columns also break the 12/COLUMNS time scaling.
+     - serious
+     - COLUMNS is 12 or 6 only, with two tiles to a word at 6. Elaboration rejects other values.
+     - cell count at the first synthesis, elaboration with another value fails
+   * - R7
+     - The TAP had synchronous resets, but tck is normally stopped in the field, so its state machine and MBIST control power up random and can start MBIST over the weights.
+     - serious
+     - trst_n resets the state machine, instruction register and MBIST control update bits directly, with non-scan asynchronous-reset flops outside the chains.
+     - powerup, four-state simulation after reset
+   * - R8
+     - scan_en rising 4 ns after a rising edge of tck switches the core and AXI trees from a low core_clk to a high tck. They see an extra edge and the TAP's tree none, so chains that cross domains unload misaligned.
+     - serious
+     - scan_en changes only while tck is low and while core_clk and axi_aclk are held low. A clock-gating check on each mux select, and the integration notes state the protocol.
+     - scan shift simulation with the protocol asserted
+   * - R9
+     - done and the 19 fail bits crossed to tck through separate synchronizers, and done led the last fail bit by about 2 core cycles, so about 14% of polls showed a failing macro as passing.
+     - serious
+     - Only done is synchronized, and it rises at least 32 core cycles after the last compare. The fail bits are held data read once done is seen.
+     - mbist, with a fault in the last-compared macro polled at many tck phases
+   * - R10
+     - The macro Liberty charges 1.345 pJ on every clock edge, 71.6 mW for 19 macros and about 126 mW in all (2.6 W/mm2), which would drop about 4.4% against 2.4%.
+     - serious
+     - Each SRAM wrapper gates its macro clock with the chip enable. Each bump is modelled as feed points over its landing pad, under a dense M8/M9 mesh.
+     - power and IR at sign-off, with the power breakdown recorded
+   * - R11
+     - The PE cells need about 7,400 um2, and with the weight and skew registers a 135 x 80 um array region starts at 72%, before the tree and repair add 8 to 24%.
+     - serious
+     - The array region grows south to y = 60 um (135 x 95 um, 60%). Accumulators, requantization and sequencer go in the band under it, and the through-bus crosses there on M6.
+     - placement with array region utilization
+   * - R12
+     - 512 products of -128 x -128 reach 2^23 and wrap the signed 24-bit accumulator.
+     - minor
+     - Activations are symmetric INT8, -127 to 127.
+     - fullscale
+   * - R13
+     - 310 x 155 um is 61% with the estimated areas, not 62%.
+     - minor
+     - The figure is restated as the plan's estimate. The first synthesis sets the outline, with at least 155 um of height for the macro rows and the band.
+     - placement with array region utilization, outline in the specification
+   * - R14
+     - The kit's macro model ORs each write into the word, and X OR 0 stays X, so MBIST fails every macro in simulation.
+     - minor
+     - The project's own macro model, writing plainly, with an optional stuck-at fault.
+     - mbist on the final netlist
+   * - R15
+     - axi_aresetn falls just after an edge with awvalid and awready both 1. The registers clear only at the next edge, so the master sees an address accepted by a slave in reset and never gets bvalid. ro_valid under core_rst_n behaves alike.
+     - minor
+     - Every ready and valid output is forced low as soon as its reset asserts.
+     - resets, with an assertion that no handshake completes during a reset
+   * - R16
+     - A layer with Cin = 1 ends a chunk every 8 cycles with 12 words, all for one bank, so write-back falls 4 words behind per chunk.
+     - minor
+     - The sequencer refuses Cin = 1.
+     - descriptors (Cin 1 refused with its status bit)
+   * - S1
+     - The AXI slave accepted a weight write while only the core was in reset. The commit was lost with no error to the master.
+     - serious
+     - The AXI readies are held low while either reset is asserted. An accepted access whose effect the core reset lost responds SLVERR.
+     - resets, axi
+   * - S2
+     - No mode timed scan_en switching, and its port budget of 40% of the test period, counted from the rising edge of tck, let it change while tck is high.
+     - serious
+     - Our own timing run with test_mode 1 and scan_en free, launched from the falling edge of tck, to both mux selects and every scan-enable pin. The integration notes state the launch edge.
+     - scan_en timing run, scan shift simulation
+   * - S3
+     - Paths between core_clk and axi_clk were timed as if the two pins had no skew, but the chip's divider holds them aligned only to within an allowance.
+     - serious
+     - The 30 ps allowance is added as inter-clock uncertainty on setup and hold in func, scan_capture and mbist, and the integration notes quote the same figure.
+     - placed timing with SLVT share
+   * - S4
+     - The contiguous count read at decision time belonged to the newest word, not the candidate's, so a window could start with stale words.
+     - serious
+     - The count is carried with each word and compared for the candidate's own word.
+     - contiguity
+   * - S5
+     - An AXI reset alone cleared the thresholds and descriptors under a running classifier, which then refused the descriptors or scored with the wrong ones.
+     - minor
+     - axi_aresetn clears only the bus logic. The configuration registers are cleared by the core reset alone.
+     - resets (AXI reset alone during classification)

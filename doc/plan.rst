@@ -1,0 +1,345 @@
+kiewa-trg specification
+=======================
+
+kiewa-trg is the trigger block of the detector's front-end chip. In every core cycle it takes two 12-bit samples for each of three polarizations, records them in a trace buffer, and flags candidate pulses with a pre-trigger. For each candidate it freezes a 512-sample window, runs a small convolutional classifier over it, and sends accepted windows out through a 128-bit readout port. The neighbouring channel group's 256-bit through-bus crosses the block on its way east.
+
+The block is one flat level, ``kiewa_trg``, in ASAP7 at 1.4 GHz, with about 85,000 cells and 19 SRAM macros. That fits one level of sign-off, so we harden no partition. What is seen at the ports and in the registers is specified in *kiewa-trg interface*, and this document does not repeat it. How the chip connects the block is in *kiewa-trg integration notes*.
+
+Data flow
+---------
+
+- The ADC samples enter at the west edge into ``adc_capture``, which registers them, counts pairs and forms the time tag.
+- Each polarization's samples go two ways. The pre-trigger computes the energy and raises ``trig_flag`` at the east edge. The trace buffer packs four samples and a time tag into a 64-bit word and writes it into the polarization's ring.
+- ``event_control`` takes a candidate, waits until the window's last word is written, and freezes the window. The window loader then copies the 384 words, converted to INT8, into the activation memory.
+- The layer sequencer runs the descriptors over the systolic array. Each layer reads one side of the activation ping-pong and writes the other. The score decides whether the window is read out or released.
+- The readout sends the trigger word and the raw window words on ``ro_data``, under backpressure from ``ro_ready``.
+- The AXI4-Lite slave holds the configuration and status registers and stages weight writes into the weight macros.
+- The through-bus passes three register stages and is otherwise not touched.
+
+Clocks, resets and modes
+------------------------
+
+============  ===========  ========  ======================================================
+clock (SDC)   port         period    clocks
+============  ===========  ========  ======================================================
+core_clk      core_clk     714 ps    everything but the AXI slave and the TAP
+axi_clk       axi_aclk     1,428 ps  AXI4-Lite slave and the configuration registers
+test_clk      tck          10 ns     the TAP, and every register during scan shift
+============  ===========  ========  ======================================================
+
+core_clk and axi_clk are one synchronous pair. The chip divides axi_aclk from core_clk by two, with rising edges aligned at our pins, and the configuration registers are read by core logic with no synchronizer. Static timing covers every path between the two. We allow 30 ps of skew between the two pins, and *kiewa-trg integration notes* ask the chip to hold that figure. The SDC adds the allowance as inter-clock uncertainty on every path between core_clk and axi_clk, in both directions, for setup and hold, in the modes func, scan_capture and mbist. These paths are then timed with 51 ps of setup and 38 ps of hold uncertainty.
+
+test_clk is asynchronous to both. The only functional crossings are the MBIST start (TAP to core) and MBIST done (core to TAP), each through a two-flop synchronizer behind the ``sync_2ff`` wrapper. The MBIST fail bits are held data that the TAP reads only after done is seen. Each crossing carries a maximum delay of one destination period with hold unchecked, and a comment giving that reason.
+
+A ``clock_mux`` at the root of the core tree, and another at the root of the AXI tree, select tck when ``test_mode & scan_en``. Capture runs at speed on the functional clocks, whose pulses the chip's clock unit provides. The mux has no glitch protection, so scan_en must change only while tck is low and while the chip holds core_clk and axi_aclk low. Otherwise the mux makes an extra edge on one tree and not on the TAP's, and chains that cross domains unload misaligned. The SDC puts a clock-gating check on each mux select. scan_en is launched from the falling edge of tck, which leaves the rest of the low phase for its buffer tree to reach the mux selects and every scan-enable pin (see Budgets). The testbench asserts this protocol.
+
+Resets
+~~~~~~
+
+Each domain has its own reset port. core_rst_n and axi_aresetn are asserted asynchronously and released through a ``reset_sync``, and the registers behind them reset synchronously, because the ASAP7 scan flops have no asynchronous reset. The configuration registers sit on axi_clk but are cleared by core_rst_n alone, through a second synchronizer of core_rst_n on axi_clk. axi_aresetn clears only the AXI handshake logic, so an AXI reset never changes settings under a running classifier.
+
+Every ready and valid output is forced low combinationally as soon as its reset asserts. The AXI readies are forced low while either reset is asserted, so the slave never accepts a weight write that a core in reset would lose. An access that was accepted and whose effect the core reset then lost responds SLVERR. In test mode the synchronizers are bypassed and the tester drives the resets directly.
+
+trst_n resets the TAP state machine, instruction register and MBIST control update bits directly, with non-scan asynchronous-reset flops (DFFASRHQNx1). tck is normally stopped in the field, so without this MBIST could start from a random power-up state and overwrite the weights. The reset lengths and what each reset clears are given in *kiewa-trg interface*, section Resets.
+
+Modes
+~~~~~
+
+================  =============================================  ==============================
+mode              case analysis                                  clocks timed
+================  =============================================  ==============================
+func              test_mode 0, scan_en 0, MBIST select 0         core_clk, axi_clk, test_clk
+scan_shift        test_mode 1, scan_en 1                         test_clk on every register
+scan_capture      test_mode 1, scan_en 0                         core_clk, axi_clk, test_clk
+mbist             test_mode 0, scan_en 0, MBIST select 1         core_clk, axi_clk, test_clk
+================  =============================================  ==============================
+
+Each mode is closed at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C). The four modes hold scan_en constant, so none of them times scan_en switching. We add our own timing run for it, with test_mode 1 and scan_en free. It launches scan_en from the falling edge of tck and checks its arrival at both mux selects and at every scan-enable pin.
+
+Units and pipeline
+------------------
+
+=============================  ========================================================  ============
+unit                           contents                                                  cells (est.)
+=============================  ========================================================  ============
+pe_array, pe                   8 x 12 weight-stationary INT8 MACs with product register  55,000
+column_accumulator, requant    a 24-bit accumulator loop of depth 8 per column,          6,000
+                               requantization and ReLU
+act_memory                     4 macros, bank mux, byte rotator, row skew                3,000
+weight_memory                  6 macros, 768-bit tile read, AXI write path               3,000
+layer_sequencer                descriptors, pass and chunk loops, addresses              2,000
+trace_buffer, window_loader    9 macros, three rings, freeze, window copy to INT8        4,000
+adc_capture, pretrigger        input registers, time tag, energy sums, coincidence       4,000
+thru_pipe                      three 257-bit stages                                      1,500
+readout, event_control         window state, counters, decision, trigger word, stream    1,500
+axi_regs                       AXI4-Lite slave, configuration and status registers       3,000
+mbist_controller, jtag_tap     March C- controller, per-macro collars, IEEE 1149.1 TAP   3,800
+total                                                                                    86,800
+=============================  ========================================================  ============
+
+The sizing parameter is ``COLUMNS``, 12 as planned. The requirements accept 6 to 14, but we support only 12 and 6. A 12-column tile is exactly one 768-bit word of the six weight macros, and at 6 columns one word holds two tiles. Other counts either need more than 256 weight addresses for the reference network or break the 12/COLUMNS time scaling, so elaboration rejects them. At 6 columns the block is about 54,000 cells.
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``. Each SRAM wrapper holds its macro's MBIST collar and gates its macro's clock.
+
+Classifier
+----------
+
+- PE(r, c) holds a stationary weight and a shadow weight. The 8 x 8 product is registered, then added to the partial sum from the row above. Broadcast, multiply and add in one stage measure about 840 ps at SS, so the product register is required, and the PE is kept as its own module through synthesis.
+- The activation of row r is broadcast along the row, with a pipeline register after column COLUMNS/2. Partial sums move down each column with a register in every row, so row r sees its activation r cycles late through skew registers at the row inputs.
+- A convolution with 8 taps maps the taps of one input channel to the 8 rows. A pass covers one input channel and streams a chunk of 8 output positions in 8 cycles. The column accumulator is a loop of eight 24-bit registers, so a chunk's 8 sums stay in place over the Cin passes. The clear mux opens a new chunk, and the last pass streams the sums into requantization.
+- The next tile is read from the weight macros once per pass. Row r loads its shadow registers on an enable that travels with the row skew, one pass ahead of the swap token. The right half of each row loads and swaps one cycle later, behind the same mid-row register as its activations, and the swap token and the accumulator clear pass through that register too. One pass's swaps span 9 edges, so no single edge could load the whole array. With the travelling enable, passes follow each other with no bubble.
+- Activations are stored channel-planar, 8 positions of one channel per 64-bit word. Each side of the ping-pong is two macros, holding the even and the odd words, so a read of words w and w+1 always uses both. The byte rotator picks the 8 taps at any position and stride, and zeroes every tap whose position lies outside the channel, so a padded tap never reads the next channel. Each column's 8 requantized outputs fill one word, so write-back needs no byte mask.
+- The score layer runs as ordinary 8-cycle passes with one live position, because a PE holds only two tiles and a tile cannot change every cycle under the row skew.
+- Activations are symmetric INT8, -127 to 127. A product is then at most 127 x 128 in magnitude, and 512 of them (Cin x 8 with Cin at most 64) stay below 2^23, so the 24-bit accumulator cannot wrap. The sequencer also refuses Cin = 1, because a chunk would then end every 8 cycles with 12 words for one bank.
+
+Reference network
+~~~~~~~~~~~~~~~~~
+
+The model defines the network exactly, and the testbench loads it. A layer takes ceil(Cout/12) x Cin tiles and ceil(Cout/12) x Cin x ceil(Lout/8) passes, and every pass is 8 array cycles. The score layer is described as a convolution over the 48 words that conv4 writes (12 channels of 32 positions), with Lin 8 and Lout 1.
+
+============  ====  ====  ======  ====  ====  =========  =====  ======  ======
+layer         Cin   Cout  stride  Lin   Lout  MACs       tiles  passes  cycles
+============  ====  ====  ======  ====  ====  =========  =====  ======  ======
+conv1         3     24    4       512   128   73,728     6      96      768
+conv2         24    24    1       128   128   589,824    48     768     6,144
+conv3         24    48    2       128   64    589,824    96     768     6,144
+conv4         48    12    2       64    32    147,456    48     192     1,536
+score         48    1     1       8     1     384        48     48      384
+total                                         1,401,216  246    1,872   14,976
+============  ====  ====  ======  ====  ====  =========  =====  ======  ======
+
+The weights take 246 tiles of 96 bytes, 23,616 of the 24,576 bytes. Every layer's output fits one side of the ping-pong (512 words).
+
+The cycle budget per window, counted as LAST_CYCLES counts it:
+
+=======================  ========
+step                     cycles
+=======================  ========
+window copy              200
+array passes             14,976
+five layer changes       200
+total, rounded           15,400
+limit                    17,000
+=======================  ========
+
+The window copy reads 384 trace words, two per cycle, plus its pipeline. A layer change takes about 40 cycles, for the drain of the row skew, accumulators, requantization and write-back, and for the first weight and activation reads of the next layer.
+
+The margin is 1,600 cycles. At 6 columns the array cycles double, to about 30,000 against the scaled limit of 34,000.
+
+Trace buffer and pre-trigger
+----------------------------
+
+- Each polarization has a ring of 768 words in 3 macros, word i in macro i mod 3. One word is written every 2 cycles.
+- A window is 128 words, of which PT_PRE precede the candidate word. Once its last word is written the window is frozen, and the write pointer skips its words until the window is released.
+- Only one window is held at a time. Every other candidate is counted and dropped.
+- Every word carries its own contiguous count, and the candidate is taken only if its own word's count reaches PT_PRE. A count sampled at decision time could belong to a later word than the candidate's, and would then accept a window that starts with stale words.
+- Window copy and readout read the two macros of a ring that the current write does not use. A read that meets a write on one macro waits a cycle, and recording is never delayed.
+
+The pre-trigger must show its flag at most 9 cycles after the samples enter. We plan 8, counted from the edge at which ``adc_capture`` takes the pair. The energy is a masked sum over a 16-deep line of pair energies rather than a running sum, so a change of PT_PAIRS takes effect without leaving a stale offset.
+
+=====  ==================================================================
+edge   stage
+=====  ==================================================================
+0      pair taken into the input register
+1      squares of both samples
+2      pair energy, shifted into the 16-deep line
+3      masked sum, first level (four sums of four)
+4      masked sum, second level
+5      threshold compare, exceed bit per polarization
+6      coincidence hold, polarization count, candidate on a rising count
+7      transport stage in the band
+8      transport into the output register at the east edge (trig_flag)
+=====  ==================================================================
+
+The pre-trigger sits in the band near the ADC pins, so two of the stages carry the flag about 300 um east. One cycle of the limit stays spare.
+
+Memories
+--------
+
+================  =====  =============================================  ============================
+macro             count  role                                           accesses per cycle at peak
+================  =====  =============================================  ============================
+fakeram_256x64    9      trace rings, three per polarization            1/6 write each
+fakeram_256x128   6      weights, one 768-bit tile per address          1/8 read each
+fakeram_256x64    4      activations, two sides of even and odd words   1 read on the side read
+================  =====  =============================================  ============================
+
+The macro numbering for MBIST is given in *kiewa-trg interface*, section TAP and MBIST.
+
+- The macros are single-port, with every signal pin on one long edge in M4, and they block M1 to M4 only.
+- A read spends 218 ps in access, so the first register sits in the macro's own channel, behind at most the bank mux. Weight read data then passes two more pipeline stages to the PEs.
+- The pins need about 50 ps of hold at every corner. The channels leave room for about five hold buffers on each input.
+- The Liberty charges 1.345 pJ on every clock edge whether the macro is accessed or not, 3.8 mW per macro at 1.4 GHz. Each wrapper therefore gates its macro's clock with the chip enable (and the MBIST enable), and macro power follows the access rate.
+- The Liberty is typical-only. Timing and power that rest on it are estimates, and sign-off derates such instances by 10% rather than 5%.
+- The kit's simulation model ORs each write into the word, so an MBIST run on it fails every macro. Our simulations use the project's own macro model, which writes plainly and can be given a stuck-at fault.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1, wider than tall, at 62% starting utilization. Utilization here is cells and macros over the core area, as sign-off counts it. The die and the core are the same rectangle, because supply comes from bumps and needs no ring.
+
+- Macro area: 13 macros of 16.72 x 42 um and 6 of 16.72 x 84 um, 17,556 um2.
+- Cell area: about 11,600 um2, the plan's estimate for 85,000 cells until the first synthesis measures it.
+- At 62% the core is 47,026 um2, which at 2:1 would be 306.7 x 153.3 um.
+- The height cannot go below 155 um, because the south macro row, the band and the weight row need 42 + 29 + 84 um. The south row needs 287 um of macros and channels, so the width cannot go below about 295 um.
+
+We start from 310 x 155 um, which is 2:1 at the least height and 61% with the estimates. The first synthesis sets the outline.
+
+Outline
+~~~~~~~
+
+*To be completed from the first synthesis. Until then the figures here are the plan's estimate.*
+
+The outline follows from the measured cell area A_cells::
+
+    A_core = (A_cells + 17,556 um2) / 0.62
+    H      = max(155 um, sqrt(A_core / 2))
+    W      = max(295 um, A_core / H)
+
+Both sides are rounded up to the placement grid (0.054 um sites, 0.27 um rows).
+
+===================  ===============  ==================
+quantity             plan estimate    first synthesis
+===================  ===============  ==================
+A_cells              11,600 um2
+A_core               47,026 um2
+H                    155 um
+W                    303.4 um
+===================  ===============  ==================
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  y=155 +-----------------------------------------+---------------------------------+
+        | [W0|ch|W1] [W2|ch|W3] [W4|ch|W5]        | PE array 8 x 12                 |
+        | weights, x 5..165                       | x 170..305, y 60..155           |
+   y=71 |- - - - - - - - - - - - - - - - - - - - -|                                 |
+        | band: through-bus corridor, ADC capture |- - - - - - - - - - - - - - - - -|
+        | pre-trigger, AXI, TAP, MBIST, window    | accumulators, requant,          |
+        | loader, readout                         | sequencer (y 42..60)            |
+   y=42 +-----------------------------------------+---------------------------------+
+        | [T0|ch|T1] [T2|ch|T3] [T4|ch|T5] [T6|ch|T7] [T8|ch] [A0|ch|A1] [A2|ch|A3] |
+    y=0 +---------------------------------------------------------------------------+
+        x=0                                                                     x=310
+
+  north: AXI, clocks, core_rst_n     east: through-bus out, readout, trigger
+  west: ADC, through-bus in          south: test pins
+
+- Macros face each other in pairs across a common channel, placed R0 and MY only, so both pin edges face the channel.
+- The channel holds the read and write registers, the hold buffers, the clock gate and the MBIST collar. The net of each macro pin leaves the channel vertically on M3 and M5. A 10 um channel gives 485 such tracks for the 278 pins of a 256x64 pair, and an 18 um channel gives 875 for the 534 pins of a 256x128 pair, both at about 60%.
+- The weight row lies west of the array. Its tile data (768 bits) crosses east to the array on M6 over the other weight macros, on 49 um of the row's 84 um.
+- The south row holds the trace pairs and then the activation pairs, which sit below the array across the band.
+
+Array region
+~~~~~~~~~~~~
+
+The array region is x 170 to 305 um, y 60 to 155 um. It holds about 7,700 um2 of PE, weight and skew cells in 135 x 95 um, 60%. At 135 x 80 um the array alone would start at 71%, above what still routes after the clock tree and repair add 8 to 24%. The band under it (y 42 to 60 um) holds the accumulators, requantization and sequencer. The rest of the die holds the remaining cells at a low density, which leaves room for the corridor and the channels' wiring.
+
+Through-bus corridor
+~~~~~~~~~~~~~~~~~~~~
+
+The through-bus needs 257 tracks (256 data and valid) from the west edge to the east edge. It runs on M6 in a corridor about 20 um tall, y 45 to 65 um, along the band and over the south edge of the array. At the M6 pitch of 64 nm the corridor holds 312 tracks, so the bus takes 82% of them and M4 and below stay with the cells underneath. The three stage registers sit near x = 10, 155 and 300 um, about 145 um apart, the third at the east end of the band under the array.
+
+Pins
+~~~~
+
+========  =================================  =====  ========  =============================================
+edge      interfaces                         pins   layers    position
+========  =================================  =====  ========  =============================================
+west      through-bus in, ADC                330    M4, M6    through-bus over about 70 um centred on the
+                                                              band, ADC just north of it
+east      through-bus out, readout, trigger  392    M4, M6    through-bus over about 70 um centred on the
+                                                              band, readout and trigger just north of it
+north     AXI, core_clk, core_rst_n          124    M5, M7    AXI over the weight row, clocks and reset at
+                                                              the gap between weights and array
+south     test                               39     M5, M7    under the trace row, crossing it to the TAP
+========  =================================  =====  ========  =============================================
+
+Pins that sit beside a macro row reach the band on M5 to M7 over the macros. The output registers of the east interfaces sit in a strip along the east edge, and the readout's last stage is a two-entry skid buffer there, so ro_ready is taken by a register beside its pin. The clock roots and both clock muxes sit at the north edge between the weights and the array. Macro clock pins hang on the register tree through their clock gates.
+
+Power
+-----
+
+Supply comes from flip-chip bumps on a 50 um grid, VDD and VSS alternating, into an M9 and M8 mesh under them, then M7 to M5 straps and the M1 rails. Macros are fed by M5 straps over their M4 supply pins. Signals stay on M1 to M7. On 310 x 155 um the grid gives 18 bumps, 9 for each net.
+
+The requirements hold static drop under 3% per rail at 1.25 times peak power. Static drop scales with current, so at peak power the limit is 3% / 1.25 = 2.4%, which is the specification's limit. Peak is full array occupancy while the trace buffer records, and the testbench's workload run (full array, recording, random data on the through-bus) gives that activity.
+
+=======================  ==================================  ============  ============
+part                     basis                               requirements  Liberty
+=======================  ==================================  ============  ============
+logic and clock tree     85,000 cells at 1.4 GHz             55 mW         55 mW
+trace macros             1.5 writes per cycle over 9         1.8 mW        5.7 mW
+weight macros            6 reads every 8 cycles              1.7 mW        2.8 mW
+activation macros        2 reads per cycle                   2.4 mW        7.5 mW
+total                                                        61 mW         71 mW
+density on 310 x 155 um                                      1.3 W/mm2     1.5 W/mm2
+=======================  ==================================  ============  ============
+
+Every figure in this table is an estimate. The logic figure stands until the workload's activity replaces it. The macro figures rest on the requirements' per-access estimates (1.2 mW per 256x64 and 2.2 mW per 256x128 at one access per cycle) or on the typical-only Liberty, and both assume the gated macro clocks. Without gating the macros alone would draw 71.6 mW and the block about 126 mW (2.6 W/mm2).
+
+We size the mesh for up to 2.5 W/mm2, so the drop stays under 2.4% with a logic figure about twice the estimate. Sign-off models each bump as feed points spread over its landing pad rather than a single point, because M9 is thin and a single point overstates the drop.
+
+Budgets
+-------
+
+Cycle
+~~~~~
+
+The core cycle is 714 ps, less 21 ps of setup uncertainty and the 5% derate, which leaves about 660 ps of logic and wire. The PE multiply stage with the row broadcast, the PE add stage and the accumulator loop (a 24-bit add with a clear mux) must each close in one cycle. A macro read spends 218 ps in access, 240 ps with the 10% derate of a typical-only view, which leaves about 420 ps for wire, the bank mux and setup of the channel register.
+
+Ports
+~~~~~
+
+The port budgets are the specification's, counted from the mean clock arrival at the port registers, and *kiewa-trg integration notes*, section Port budgets, list them by interface. Inside the block that leaves, for setup at the slow corner:
+
+=================  =============  ===============================================
+interface          inside share   what sits there
+=================  =============  ===============================================
+ADC                393 ps         pin to the input register in the west band
+through-bus in     333 ps         pin to the first stage near x = 10 um
+through-bus out    333 ps         third stage near x = 300 um to the pin
+readout, trigger   373 ps         east output registers to the pins, ro_ready in
+AXI                707 ps         north pins over the weight row to the band
+test pins          6 ns           south pins to the TAP, 60% of the test period
+=================  =============  ===============================================
+
+scan_en has its own budget in our scan_en run. It is launched at the falling edge of tck and may arrive at our pin up to 4 ns (40% of the test period) later. That leaves 1 ns, less the gating setup, for its buffer tree before tck rises.
+
+SLVT share
+~~~~~~~~~~
+
+At most 28% of cells may be SLVT, about 23,800 at the planned size. The array is about 65% of the cells, so it cannot be mostly SLVT. We synthesize with RVT and LVT and let timing repair use SLVT where a path needs it. The share is measured on the placed design by our own script.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 16 chains of about 900 flops each, ordered by placement, with lengths within 2% of each other (18 flops at 900). A shift then takes about 9 us at 100 MHz.
+
+Test
+----
+
+- Full scan in 16 chains with a lockup latch wherever a chain changes clock domain. The scan flops are swapped in after the floorplan and stitched by location after a first global placement, by our own database scripts. The TAP state machine and instruction register, the reset synchronizers and the lockup latches stay out of the chains. The TAP's MBIST data registers are scanned, so chains cross all three domains, and shift hold across the three trees is the main test risk.
+- MBIST runs March C- with a solid and a checkerboard background on all 19 macros in parallel at core speed, 5,120 cycles plus pipeline, well under the limit of 30,000. The TAP instructions and registers are given in *kiewa-trg interface*, section TAP and MBIST. Only done crosses to tck through a synchronizer, and it rises at least 32 core cycles after the last compare.
+- A four-state simulation shows that no control output is unknown after reset, with tck stopped.
+- A scan shift simulation flushes every chain on the final netlist with the scan_en protocol asserted, and MBIST runs on the final netlist with the project's macro model and an injected fault.
+
+The self-checking testbench is written from *kiewa-trg interface* and compares against the reference model.
+
+=====================  =============================================================
+testbench run          checks
+=====================  =============================================================
+workload               reference network bit-exact, classify cycles, peak activity
+trigger_latency        trig_flag latency
+thru_latency           through-bus latency for every pattern of valid
+readout_backpressure   ro_ready stalls, held data, window release
+axi                    register map, staged weight writes, refused accesses
+resets                 each reset alone and together, in mid-traffic, at minimum length,
+                       and an access in the first cycle after each reset ends
+mbist                  March C- with faults, per-macro pass and fail
+powerup                TAP with tck idle through power-up
+contiguity             candidates right after a release and right after reset
+fullscale              full-scale inputs at Cin x 8 = 512 products
+descriptors            padding at both ends, Cin = 1 refused
+=====================  =============================================================
