@@ -1,0 +1,62 @@
+# FLOORPLAN
+set core_utilization 0.62   ;# cells and macros over the core, from the synthesized netlist
+set core_aspect      0.5    ;# height over width
+set core_min_height  155.0  ;# macro row 42, band 29, weight macros 84
+set core_min_width   300.0  ;# bottom macro row: 13 macros, 7 channels and the side margins
+set core_margin      2.16   ;# core to die, a whole number of rows and M4 tracks
+set macro_grid_x     0.054  ;# placement sites
+set macro_grid_y     2.16   ;# rows and M4 tracks, so that mirrored macros keep their pins on track
+set site_name        asap7sc7p5t
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+
+# SCAN
+set scan_enable_port scan_en
+set scan_exclude     {}     ;# instance patterns that keep their plain flop
+
+# MACROS
+set macro_west_margin 5.0   ;# room west of the macros for the west pins to climb to M5 and up
+set macro_east_margin 5.0   ;# east strip for the last through-bus stage
+set weight_channel    18.0
+set memory_channel    10.0
+set pair_gap          0.0   ;# back to back, no pins on those edges
+set macro_halo        1.08  ;# rows kept clear around each macro
+
+# ARRAY
+set array_strip       18.0  ;# band strip under the array for accumulators and sequencer
+set array_gap         5.0   ;# from the weight macros to the array
+
+# TAPS
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25.0
+
+# PINS
+set thru_pin_span     70.0  ;# centred on the band between the macro rows
+set adc_pin_span      20.0  ;# under the through-bus entry
+set readout_pin_span  30.0  ;# above the through-bus exit
+set test_pin_margin   10.0  ;# from the corners of the south edge
+set pin_layers_we     {M4 M6}
+set pin_layers_ns     {M5 M7}
+
+# POWER GRID
+set power_net         VDD
+set ground_net        VSS
+set rail_width        0.018
+set m5_strap          {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+set m6_strap          {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap          {width 0.544 spacing 0.5   pitch 10.8 offset 2.0}
+set bump_pitch        50.0
+set bump_offset       25.0  ;# first bump row and column from the die origin
+set mesh_strap        {width 1.6 spacing 4.0}
+set mesh_per_bump     2     ;# strap pairs on M8 and M9 for each bump pitch
+
+# PLACE
+set place_density     0.62
+set scan_enable_fanout 24   ;# loads of each buffer in the scan enable tree
+# Cells held in the array region during global placement (*u_pe_array*, say). None are,
+# because such a fence also keeps the band's logic out of the region's spare room.
+set array_cells       {}
+set thru_stage_width  8.0
+set thru_stages       {west *u_thru_pipe.west_* middle *u_thru_pipe.middle_* east *u_thru_pipe.east_*}
+set place_seed        1
+set place_hooks       {}    ;# scripts run after global placement, such as chain stitching
