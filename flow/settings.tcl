@@ -12,7 +12,7 @@ set clock_layers     M4-M7
 
 # SCAN
 set scan_enable_port scan_en
-set scan_exclude     {}     ;# instance patterns that keep their plain flop
+set scan_exclude     {*.first_stage$*}     ;# synchronizer first stages keep their plain flop
 
 # MACROS
 set macro_west_margin 5.0   ;# room west of the macros for the west pins to climb to M5 and up
@@ -59,4 +59,21 @@ set array_cells       {}
 set thru_stage_width  8.0
 set thru_stages       {west *u_thru_pipe.west_* middle *u_thru_pipe.middle_* east *u_thru_pipe.east_*}
 set place_seed        1
-set place_hooks       {}    ;# scripts run after global placement, such as chain stitching
+set place_hooks       [list [file join [file dirname [info script]] scan_stitch.tcl]] ;# run after global placement
+
+# CLOCK TREE
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer  M5
+set clock_slew        48.0  ;# ps at SS, under the 60 ps that sign-off reads at typical
+set clock_skew        30.0  ;# ps, the skew allowed between port registers
+# The delay cells are barred with the weak cells (*xp*), but they are what hold repair needs.
+set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin       8.0   ;# ps at FF on top of the SDC's uncertainty
+set setup_margin      5.0   ;# ps at SS, for the routed wires to come
+
+# ROUTING
+set routing_adjustment {M2 0.35 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set route_gate_setup  -30.0 ;# ps at SS after global route, below which detailed routing is not started
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set extraction_rules  rcx_patterns.rules

@@ -1,0 +1,19 @@
+set block [ord::get_db_block]
+
+# Bypass the first lockup latch, so that its chain changes domain without one
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    set input [[$inst findITerm D] getNet]
+    set output [[$inst findITerm Q] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    puts "fault: [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    break
+  }
+}
