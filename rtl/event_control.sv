@@ -27,6 +27,8 @@ module event_control (
   output logic [15:0] window_time,
   output logic [2:0]  window_pol,
   output logic [15:0] window_taken,
+  output logic [15:0] window_busy,
+  output logic [15:0] window_stale,
   output logic [6:0]  window_pre,
 
   // sequence
@@ -120,6 +122,8 @@ module event_control (
       window_time <= candidate_time;
       window_pol <= candidate_pol;
       window_taken <= cnt_taken[15:0] + 16'd1;
+      window_busy <= cnt_busy[15:0];
+      window_stale <= cnt_stale[15:0];
       window_pre <= pre_value;
     end
   end
@@ -185,7 +189,7 @@ module event_control (
           end
         end
         CLASSIFY: begin
-          if (result_error) begin
+          if (result_done && result_error) begin
             state <= IDLE;
             st_desc_error_pulse <= 1'b1;
           end else if (result_done) begin
@@ -212,7 +216,7 @@ module event_control (
   end
 
   assign st_frozen = (state == COPY) | (state == CLASSIFY) | (state == READOUT);
-  assign st_busy = (state == COPY) | (state == CLASSIFY);
+  assign st_busy = (state == FILL) | (state == COPY) | (state == CLASSIFY);
   assign st_readout = state == READOUT;
 
   // CLASSIFICATION CYCLES

@@ -182,6 +182,8 @@ module trace_side (
   logic [15:0] window_time;
   logic [2:0]  window_pol;
   logic [15:0] window_taken;
+  logic [15:0] window_busy;
+  logic [15:0] window_stale;
   logic [6:0]  window_pre;
   logic        readout_done;
 
@@ -207,6 +209,8 @@ module trace_side (
     .window_time          (window_time),
     .window_pol           (window_pol),
     .window_taken         (window_taken),
+    .window_busy          (window_busy),
+    .window_stale         (window_stale),
     .window_pre           (window_pre),
     .copy_start           (copy_start),
     .copy_done            (cls_start),
@@ -241,8 +245,8 @@ module trace_side (
     .header_pol    (window_pol),
     .header_score  (st_last_score),
     .header_taken  (window_taken),
-    .header_busy   (cnt_busy[15:0]),
-    .header_stale  (cnt_stale[15:0]),
+    .header_busy   (window_busy),
+    .header_stale  (window_stale),
     .header_pre    (window_pre),
     .read_request  (readout_request),
     .read_accept   (read_accept),
