@@ -37,6 +37,7 @@ module readout (
   logic         pop;
   logic [7:0]   beat;                  // beat in the output register
   logic [127:0] buffer [2];
+  logic         last_taken;
   logic         write_slot;
   logic         read_slot;
 
@@ -44,7 +45,7 @@ module readout (
   assign read_request = streaming & ((pending + stored) < 2'd2);
   assign free = ~out_valid | ro_ready;
   assign pop = free & (stored != 2'd0);
-  assign readout_done = out_valid & ro_ready & ro_last;
+  assign last_taken = out_valid & ro_ready & ro_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,7 +57,7 @@ module readout (
     end else begin
       if (readout_start) begin
         streaming <= 1'b1;
-      end else if (readout_done) begin
+      end else if (last_taken) begin
         streaming <= 1'b0;
       end
       pending <= pending + {1'b0, read_accept & streaming} - {1'b0, arrive};
@@ -116,5 +117,14 @@ module readout (
 
   // rst_n asserts without a clock edge, so the valid drops at once.
   assign ro_valid = out_valid & port_rst_n;
+
+  // The release is registered here, since ro_ready comes from the east edge and the window state sits far west.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readout_done <= 1'b0;
+    end else begin
+      readout_done <= last_taken;
+    end
+  end
 
 endmodule
