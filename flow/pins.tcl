@@ -73,10 +73,13 @@ spread_pins [ports_like thru_out_data* thru_out_valid] east $thru_low $thru_high
 spread_pins [ports_like trig_* ro_*] east $thru_high [expr {$thru_high + $readout_pin_span}]
 
 # NORTH
-# The core clock enters between the weight macros and the array, AXI over the weights.
+# Both functional clocks and their resets enter between the weight macros and the array,
+# beside the root muxes, the rest of AXI over the weights.
 set clock_x [expr {$weight_right + $array_gap / 2.0}]
-spread_pins {core_rst_n core_clk} north [expr {$clock_x - 2.0}] [expr {$clock_x + 2.0}]
-spread_pins [ports_like axi_*] north $weight_left $weight_right
+set clock_ports {axi_aresetn axi_aclk core_clk core_rst_n}
+spread_pins $clock_ports north [expr {$clock_x - 4.0}] [expr {$clock_x + 4.0}]
+spread_pins [lsearch -all -inline -not -regexp [ports_like axi_*] {^axi_a(clk|resetn)$}] north \
+  $weight_left $weight_right
 
 # SOUTH
 # Chain ends spread over the whole edge, TAP and mode pins in the middle.

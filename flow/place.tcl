@@ -106,6 +106,12 @@ foreach net $scan_enable_tree {
 }
 puts "place: scan enable tree of [llength $scan_enable_tree] nets"
 
+# PORT BUFFERS
+# Every switching port gets a buffer at its pin, so that the outside sees one known cell
+# and the wire behind it is driven from our side. The scan enable keeps its tree.
+buffer_ports
+repair_design
+
 # REPAIR
 repair_timing -setup
 

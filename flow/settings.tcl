@@ -19,7 +19,7 @@ set macro_west_margin 5.0   ;# room west of the macros for the west pins to clim
 set macro_east_margin 5.0   ;# east strip for the last through-bus stage
 set weight_channel    18.0
 set memory_channel    10.0
-set pair_gap          0.0   ;# back to back, no pins on those edges
+set pair_gap          0.54  ;# between pairs, whose backs have no pins; abutted, the M4 obstructions stood 20 nm apart
 set macro_halo        1.08  ;# rows kept clear around each macro
 
 # ARRAY
@@ -56,7 +56,7 @@ set scan_enable_fanout 24   ;# loads of each buffer in the scan enable tree
 # Cells held in the array region during global placement (*u_pe_array*, say). None are,
 # because such a fence also keeps the band's logic out of the region's spare room.
 set array_cells       {}
-set thru_stage_width  8.0
+set thru_stage_width  16.0 ;# the middle stage sits beside the clock roots, and 8 um overflowed there
 set thru_stages       {west *u_thru_pipe.west_* middle *u_thru_pipe.middle_* east *u_thru_pipe.east_*}
 set place_seed        1
 set place_hooks       [list [file join [file dirname [info script]] scan_stitch.tcl]] ;# run after global placement
@@ -65,7 +65,7 @@ set place_hooks       [list [file join [file dirname [info script]] scan_stitch.
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer  M5
-set clock_slew        48.0  ;# ps at SS, under the 60 ps that sign-off reads at typical
+set clock_slew        44.0  ;# ps at SS, under the 60 ps limit with room for routing
 set clock_skew        30.0  ;# ps, the skew allowed between port registers
 # The delay cells are barred with the weak cells (*xp*), but they are what hold repair needs.
 set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -73,7 +73,6 @@ set hold_margin       8.0   ;# ps at FF on top of the SDC's uncertainty
 set setup_margin      5.0   ;# ps at SS, for the routed wires to come
 
 # ROUTING
-set routing_adjustment {M2 0.35 M3 0.25 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set route_gate_setup  -30.0 ;# ps at SS after global route, below which detailed routing is not started
-set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells        [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]] ;# each flavour fills beside its own
 set extraction_rules  rcx_patterns.rules
