@@ -1142,6 +1142,23 @@ module kiewa_trg_tb;
     end
   end
 
+  // AXI RELEASE
+  // The readies stay low until the second rising edge of axi_aclk after the later of the two resets rises.
+  int axi_release_edges = 0;            // rising edges of axi_aclk with both resets high, saturating at 2
+
+  always @(posedge pre_axi) begin
+    if (core_rst_n !== 1'b1 || axi_aresetn !== 1'b1) begin
+      axi_release_edges = 0;
+    end else begin
+      if (armed && test_mode === 1'b0 && axi_release_edges < 2)
+        check(axi_awready === 1'b0 && axi_wready === 1'b0 && axi_arready === 1'b0,
+              $sformatf("AXI ready high ahead of rising edge %0d of axi_aclk after the resets rose",
+                        axi_release_edges + 1));
+      if (axi_release_edges < 2)
+        axi_release_edges++;
+    end
+  end
+
   // scan_en and test_mode change only while tck, core_clk and axi_aclk are low
   always @(scan_en or test_mode) begin
     if ($realtime > 0)
