@@ -23,19 +23,20 @@ SDC_HELPER_DIR ?= /opt/signoff
 SDC_HELPERS     = $(wildcard $(SDC_HELPER_DIR)/*.tcl)
 
 # LIBRARIES
-# Slow corner only until the tree is built. Synthesis mixes RVT and LVT. Layout may also
+# Slow corner only until the tree is built, then slow and fast. Synthesis mixes RVT and LVT. Layout may also
 # swap cells on late paths to SLVT, within the specification's share of cells.
 SYNTH_VT_LIST  ?= RVT LVT
 LAYOUT_VT_LIST ?= RVT LVT SLVT
 LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS   = $(foreach vt,$(LAYOUT_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
-slow_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
-              AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-              OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
-              SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
-SYNTH_LIB_FILES = $(call slow_libs,$(SYNTH_VT_LIST))
-LIB_FILES       = $(call slow_libs,$(LAYOUT_VT_LIST))
+corner_libs = $(foreach vt,$(2),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+                AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+                SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+SYNTH_LIB_FILES = $(call corner_libs,SS,$(SYNTH_VT_LIST))
+LIB_FILES       = $(call corner_libs,SS,$(LAYOUT_VT_LIST))
+FAST_LIB_FILES  = $(call corner_libs,FF,$(LAYOUT_VT_LIST))
 MACROS          = fakeram_256x64 fakeram_256x128
 MACRO_LEFS      = $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 MACRO_LIB_FILES = $(MACROS:%=$(LIB_DIR)/%.lib)
@@ -46,14 +47,17 @@ DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 SYNTH_DONT_USE  = $(DONT_USE_CELLS) SDF*
 
 export DESIGN_NAME PLATFORM_DIR NUM_CORES RESULTS_DIR REPORTS_DIR RTL_FILES SYNTH_SDC SDC_FILE \
-       SDC_HELPER_DIR TECH_LEF SC_LEFS LIB_FILES MACRO_LEFS MACRO_LIB_FILES DONT_USE_CELLS
+       SDC_HELPER_DIR TECH_LEF SC_LEFS LIB_FILES FAST_LIB_FILES MACRO_LEFS MACRO_LIB_FILES DONT_USE_CELLS
 
 include tools/tools.mk
 
-# Every layout script counts for every layout stage, since stages source each other's
-# helpers and hooks.
-LAYOUT_FILES = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(LIB_FILES) $(MACRO_LIB_FILES) $(SDC_HELPERS) \
-               $(filter-out flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
+# Each layout stage counts the libraries, the constraints and the scripts that it sources.
+LAYOUT_LIBS   = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(LIB_FILES) $(MACRO_LIB_FILES) $(SDC_HELPERS) \
+                $(sort $(wildcard constraints/*.sdc))
+CORNER_LIBS   = $(LAYOUT_LIBS) $(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+FLOW_COMMON   = flow/settings.tcl flow/libraries.tcl
+REPORT_SCRIPT = flow/reports.tcl
+PICTURE_FILES = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) flow/picture.tcl
 
 # STAGE INPUTS
 # A stage is redone when the content of its inputs or its settings changes. Each stage
@@ -61,12 +65,27 @@ LAYOUT_FILES = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(LIB_FILES) $(MACRO_LIB_FIL
 1_synth_files     = $(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) $(SDC_HELPERS) $(SYNTH_SCRIPT) \
                     $(SYNTH_LIB_FILES) $(MACRO_LIB_FILES) $(TECH_LEF)
 1_synth_settings  = $(SYNTH_VERSION) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(strip $(RTL_FILES))
-2_floorplan_files = $(RESULTS_DIR)/synth.v $(SDC_FILE) $(LAYOUT_FILES) $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+2_floorplan_files = $(RESULTS_DIR)/synth.v $(LAYOUT_LIBS) $(FLOW_COMMON) $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+                    flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl
 2_floorplan_settings = $(LAYOUT_VERSION) $(NUM_CORES) $(DONT_USE_CELLS)
-3_place_files     = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) $(LAYOUT_FILES) $(PLATFORM_DIR)/setRC.tcl
+3_place_files     = $(RESULTS_DIR)/2_floorplan.odb $(LAYOUT_LIBS) $(FLOW_COMMON) $(PLATFORM_DIR)/setRC.tcl \
+                    flow/place.tcl flow/scan_stitch.tcl flow/scan_clocks.tcl
 3_place_settings  = $(LAYOUT_VERSION) $(NUM_CORES) $(DONT_USE_CELLS)
-3_picture_files   = $(RESULTS_DIR)/3_place.def $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) flow/picture.tcl
-3_picture_settings = $(shell openroad -version 2>&1 | head -1) $(NUM_CORES)
+3_picture_files   = $(RESULTS_DIR)/3_place.def $(PICTURE_FILES)
+3_picture_settings = $(PICTURE_VERSION) $(NUM_CORES)
+4_cts_files       = $(RESULTS_DIR)/3_place.odb $(CORNER_LIBS) $(FLOW_COMMON) $(REPORT_SCRIPT) flow/cts.tcl
+4_cts_settings    = $(LAYOUT_VERSION) $(NUM_CORES) $(DONT_USE_CELLS)
+5_route_files     = $(RESULTS_DIR)/4_cts.odb $(CORNER_LIBS) $(FLOW_COMMON) $(REPORT_SCRIPT) flow/route.tcl
+5_route_settings  = $(LAYOUT_VERSION) $(NUM_CORES) $(DONT_USE_CELLS)
+6_final_files     = $(RESULTS_DIR)/5_route.odb $(CORNER_LIBS) $(FLOW_COMMON) $(REPORT_SCRIPT) flow/eco.tcl
+6_final_settings  = $(LAYOUT_VERSION) $(NUM_CORES) $(DONT_USE_CELLS)
+6_picture_files   = $(RESULTS_DIR)/final.def $(PICTURE_FILES)
+6_picture_settings = $(PICTURE_VERSION) $(NUM_CORES)
+7_gds_files       = $(RESULTS_DIR)/final.def $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(GDS_FILES) $(GDS_TECH) \
+                    flow/merge_gds.py
+7_gds_settings    = $(GDS_VERSION)
+8_views_files     = $(RESULTS_DIR)/final.odb $(CORNER_LIBS) $(FLOW_COMMON) $(MODE_SDCS) flow/views.tcl
+8_views_settings  = $(LAYOUT_VERSION) $(NUM_CORES) $(MODES)
 
 $(INPUTS_DIR)/%: FORCE
 	@mkdir -p $(@D)
@@ -76,6 +95,12 @@ $(INPUTS_DIR)/%: FORCE
 $(INPUTS_DIR)/2_floorplan: $(RESULTS_DIR)/synth.v
 $(INPUTS_DIR)/3_place: $(RESULTS_DIR)/2_floorplan.odb
 $(INPUTS_DIR)/3_picture: $(RESULTS_DIR)/3_place.def
+$(INPUTS_DIR)/4_cts: $(RESULTS_DIR)/3_place.odb
+$(INPUTS_DIR)/5_route: $(RESULTS_DIR)/4_cts.odb
+$(INPUTS_DIR)/6_final: $(RESULTS_DIR)/5_route.odb
+$(INPUTS_DIR)/6_picture: $(RESULTS_DIR)/final.def
+$(INPUTS_DIR)/7_gds: $(RESULTS_DIR)/final.def
+$(INPUTS_DIR)/8_views: $(RESULTS_DIR)/final.odb
 
 # run_stage(name, command): runs a stage with its log, and keeps its run time
 define run_stage
@@ -88,6 +113,11 @@ define run_stage
 	  tail -n 30 $(LOG_DIR)/$(1).log; echo "$(1): failed"; exit 1; \
 	fi
 endef
+
+# The router draws no picture, so OpenROAD draws one from the DEF.
+PICTURE_VERSION = $(shell openroad -version 2>&1 | head -1)
+draw_picture = PICTURE_DEF=$(1) PICTURE_FILE=$(2) QT_QPA_PLATFORM=offscreen \
+               openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/picture.tcl
 
 # STAGES
 synth: $(RESULTS_DIR)/synth.v
@@ -102,15 +132,59 @@ place: $(RESULTS_DIR)/3_place.odb $(REPORTS_DIR)/3_place.png
 $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def &: $(INPUTS_DIR)/3_place
 	$(call run_stage,3_place,$(run_layout) flow/place.tcl)
 
-# The router draws no picture, so OpenROAD draws one from the DEF.
 $(REPORTS_DIR)/3_place.png: $(INPUTS_DIR)/3_picture
-	$(call run_stage,3_picture,QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/picture.tcl)
+	$(call run_stage,3_picture,$(call draw_picture,$(RESULTS_DIR)/3_place.def,$@))
 
-cts route final gds views:
-	@echo "$@: this stage is not in the flow yet"; exit 1
+cts: $(RESULTS_DIR)/4_cts.odb
+$(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def &: $(INPUTS_DIR)/4_cts
+	$(call run_stage,4_cts,$(run_layout) flow/cts.tcl)
+
+route: $(RESULTS_DIR)/5_route.odb
+$(RESULTS_DIR)/5_route.odb &: $(INPUTS_DIR)/5_route
+	$(call run_stage,5_route,$(run_layout) flow/route.tcl)
+
+# The ECO round on the routed database writes the final layout, and changes nothing
+# where timing and the limits are met.
+eco final: $(RESULTS_DIR)/final.odb $(REPORTS_DIR)/final.png
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(INPUTS_DIR)/6_final
+	$(call run_stage,6_final,$(run_layout) flow/eco.tcl)
+
+$(REPORTS_DIR)/final.png: $(INPUTS_DIR)/6_picture
+	$(call run_stage,6_picture,$(call draw_picture,$(RESULTS_DIR)/final.def,$@))
+
+# GDS
+# KLayout streams the DEF through the platform's technology and layer map, with the
+# standard cells as instances of the kit's GDS. The SRAM macros have no layout in the
+# platform and stay empty cells.
+GDS_TECH        = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES       = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeram_.*
+GDS_VERSION     = $(shell klayout -v 2>&1 | head -1)
+gds: $(RESULTS_DIR)/final.gds
+$(RESULTS_DIR)/final.gds: $(INPUTS_DIR)/7_gds
+	$(call run_stage,7_gds,klayout -zz -r flow/merge_gds.py -rd tech=$(GDS_TECH) \
+	  -rd def=$(RESULTS_DIR)/final.def -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  -rd cells="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@)
+
+# VIEWS
+# Timing views are written one corner a session, because with both corners loaded the
+# fast view would take the slow clock-to-output.
+VIEWS_DIR    = $(RESULTS_DIR)/views
+MODES        = func scan_shift scan_capture mbist
+MODE_SDCS    = $(MODES:%=constraints/%.sdc)
+views: $(VIEWS_DIR)/.done
+$(VIEWS_DIR)/.done: $(INPUTS_DIR)/8_views
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_stage,8_views_slow,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow MODES="$(MODES)" $(run_layout) flow/views.tcl)
+	$(call run_stage,8_views_fast,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast MODES="$(MODES)" $(run_layout) flow/views.tcl)
+	@touch $@
 
 clean:
 	rm -rf $(RESULTS_DIR)
 
+include mk/signoff.mk
+include tools/simulation.mk
+include mk/scan.mk
+
 FORCE:
-.PHONY: synth floorplan place cts route final gds views clean FORCE
+.PHONY: synth floorplan place cts route eco final gds views clean FORCE
