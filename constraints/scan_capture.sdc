@@ -1,0 +1,12 @@
+set constraints [file dirname [info script]]
+source $constraints/clocks.sdc
+source $constraints/test_clock.sdc
+
+# MODE
+# Capture at speed on the functional clocks, with the reset synchronizers bypassed
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/environment.sdc
+source $constraints/ports.sdc
+source $constraints/crossings.sdc

@@ -1,0 +1,65 @@
+
+SIGNOFF_CONFIG ?= signoff/kiewa_trg.toml
+SIGNOFF_CORES  ?= 4
+SIGNOFF_OUT    ?= build/signoff
+SIGNOFF        = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+FLOW_GOAL      ?= gds
+PLACED_DEF     ?= $(RESULTS_DIR)/3_place.def
+FINAL_DEF      ?= $(RESULTS_DIR)/final.def
+OPENROAD_CHECK = openroad -no_init -no_splash -exit
+
+# CONTINUOUS INTEGRATION
+ci: test-model signoff-function
+	$(MAKE) $(FLOW_GOAL)
+	$(MAKE) signoff-early check-floorplan check-utilization check-slvt check-clocks check-bumps check-faults
+
+test-model:
+	python3 -m pytest -q tests/model
+
+# SIGN-OFF
+# Each run gets its own folder, because a run empties its folder first.
+signoff-function:
+	$(SIGNOFF) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+signoff-early: $(PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+signoff:
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/all
+
+# OWN CHECKS
+check-floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) SYNTH=$(RESULTS_DIR)/synth.v $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+check-utilization: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) $(OPENROAD_CHECK) scripts/check_utilization.tcl
+
+check-slvt: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) $(OPENROAD_CHECK) scripts/check_slvt.tcl
+
+check-clocks: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) $(OPENROAD_CHECK) scripts/check_clocks.tcl
+
+# The committed feed points must follow the outline.
+check-bumps: $(PLACED_DEF)
+	python3 scripts/bump_sources.py $(PLACED_DEF) --check
+
+bumps: $(PLACED_DEF)
+	python3 scripts/bump_sources.py $(PLACED_DEF)
+
+# Each own check must fail on its bad input, and name what is wrong.
+check-faults: $(PLACED_DEF)
+	scripts/expect_failure.sh "floorplan_macros .*R180" \
+	  env DEF=$(PLACED_DEF) SYNTH=$(RESULTS_DIR)/synth.v FAULTS=tests/cases/floorplan_faults.tcl PENDING=/dev/null \
+	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	scripts/expect_failure.sh "utilization_array" \
+	  env DEF=tests/cases/crowded.def PENDING=/dev/null $(OPENROAD_CHECK) scripts/check_utilization.tcl
+	scripts/expect_failure.sh "slvt_share" \
+	  env DEF=tests/cases/slvt_heavy.def PENDING=/dev/null $(OPENROAD_CHECK) scripts/check_slvt.tcl
+	scripts/expect_failure.sh "clocks_core_clk .*skew" \
+	  env NETLIST=tests/cases/skewed_clock.v TOP=skewed_clock SDC=tests/cases/skewed_clock.sdc PENDING=/dev/null \
+	  $(OPENROAD_CHECK) scripts/check_clocks.tcl
+
+.PHONY: ci test-model signoff-function signoff-early signoff check-floorplan check-utilization check-slvt \
+        check-clocks check-bumps bumps check-faults

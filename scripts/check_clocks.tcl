@@ -1,0 +1,66 @@
+set script_dir [file dirname [info script]]
+source $script_dir/layout_common.tcl
+
+# LAYOUT
+# A layout with its clock tree (DEF), or a netlist alone (NETLIST and TOP)
+set corner [env_or CORNER SS]
+set platform [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set libraries $platform/lib/NLDM
+foreach flavour {RVT LVT SLVT} {
+  foreach pattern [list AO_${flavour}_${corner}_nldm_211120.lib.gz INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+                     OA_${flavour}_${corner}_nldm_211120.lib.gz SEQ_${flavour}_${corner}_nldm_220123.lib \
+                     SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz] {
+    read_liberty $libraries/asap7sc7p5t_$pattern
+  }
+}
+foreach macro {fakeram_256x64 fakeram_256x128} {
+  read_liberty $libraries/$macro.lib
+}
+if {[info exists ::env(NETLIST)]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design [env_or TOP kiewa_trg]
+} else {
+  read_layout [env_or DEF build/kiewa_trg/final.def]
+}
+set ::clock_tree_built 1
+read_sdc [env_or SDC constraints/func.sdc]
+# PARASITICS
+# Extracted from the routed wires with the platform's rules, or read from SPEF. The platform's
+# estimate for unrouted clock nets is far above the M5 that the tree runs on.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} elseif {![info exists ::env(NETLIST)]} {
+  source $platform/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+set_propagated_clock [all_clocks]
+
+# SKEW AND INSERTION
+# For each clock that reaches registers, over all its sinks, macros behind their clock gates
+# too: the spread of its rising edge at most a tenth of its period, and the insertion delay
+# at most half the core period, so that the 5% derate on the tree stays under 18 ps.
+set skew_pct      [env_or SKEW_PCT 10.0]
+set insertion_max [env_or INSERTION_PS 357.0]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![llength [all_registers -clock $name -clock_pins]]} continue
+  set period [get_property $clock period]
+  sta::redirect_string_begin
+  report_clock_latency -clock $name -digits 2
+  set latency_report [sta::redirect_string_end]
+  if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n\s+(-?[\d.]+) skew} $latency_report -> early late skew]} {
+    item $name 0 "no latency reported"
+    continue
+  }
+  set skew_limit [expr {$period * $skew_pct / 100.0}]
+  item $name [expr {$skew <= $skew_limit && $late <= $insertion_max}] \
+    [format "insertion %.1f to %.1f ps (at most %.0f), skew %.1f ps (at most %.1f) at %s" \
+      $early $late $insertion_max $skew $skew_limit $corner]
+}
+
+finish clocks
