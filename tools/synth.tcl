@@ -27,7 +27,12 @@ link_design $::env(DESIGN_NAME)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize -effort $::env(SYNTH_EFFORT)
+# The equivalence check asks for the inner stages as hints. They leave the netlist as it is.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 
 # REPORTS
 set reports $::env(REPORTS_DIR)
