@@ -185,6 +185,7 @@ clean:
 include mk/signoff.mk
 include tools/simulation.mk
 include mk/scan.mk
+include tools/equivalence.mk
 
 FORCE:
 .PHONY: synth floorplan place cts route eco final gds views clean FORCE

@@ -12,7 +12,8 @@ OPENROAD_CHECK = openroad -no_init -no_splash -exit
 # CONTINUOUS INTEGRATION
 ci: test-model signoff-function
 	$(MAKE) $(FLOW_GOAL)
-	$(MAKE) signoff-early check-floorplan check-utilization check-slvt check-clocks check-bumps check-faults
+	$(MAKE) check-route signoff-early check-floorplan check-utilization check-slvt check-clocks check-bumps check-faults chains
+	$(MAKE) equivalence
 
 test-model:
 	python3 -m pytest -q tests/model
@@ -38,6 +39,10 @@ check-utilization: $(PLACED_DEF)
 check-slvt: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) $(OPENROAD_CHECK) scripts/check_slvt.tcl
 
+# The flow's last layout has no router violation and no negative slack that signoff/pending doesn't list.
+check-route: $(FINAL_DEF)
+	python3 scripts/check_route.py $(REPORTS_DIR)/6_final_summary.rpt
+
 check-clocks: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) $(OPENROAD_CHECK) scripts/check_clocks.tcl
 
@@ -53,6 +58,8 @@ check-faults: $(PLACED_DEF)
 	scripts/expect_failure.sh "floorplan_macros .*R180" \
 	  env DEF=$(PLACED_DEF) SYNTH=$(RESULTS_DIR)/synth.v FAULTS=tests/cases/floorplan_faults.tcl PENDING=/dev/null \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	scripts/expect_failure.sh "flow_slack" \
+	  python3 scripts/check_route.py tests/cases/failing_route_summary.rpt --pending /dev/null
 	scripts/expect_failure.sh "utilization_array" \
 	  env DEF=tests/cases/crowded.def PENDING=/dev/null $(OPENROAD_CHECK) scripts/check_utilization.tcl
 	scripts/expect_failure.sh "slvt_share" \
@@ -62,4 +69,4 @@ check-faults: $(PLACED_DEF)
 	  $(OPENROAD_CHECK) scripts/check_clocks.tcl
 
 .PHONY: ci test-model signoff-function signoff-early signoff check-floorplan check-utilization check-slvt \
-        check-clocks check-bumps bumps check-faults
+        check-clocks check-route check-bumps bumps check-faults
