@@ -9,15 +9,22 @@ set_case_analysis 1 [get_ports scan_en]
 source $constraints/environment.sdc
 
 # PORTS
-# Every port is held to 40% of the test period while shifting, the resets too.
+# Every port but the resets is held to 40% of the test period while shifting.
 source /opt/signoff/sdc.tcl
 set test [at_mean_arrival test_clk]
-set shift_inputs [get_ports {adc_* thru_in_* ro_ready core_rst_n axi_aresetn
+set shift_inputs [get_ports {adc_* thru_in_* ro_ready
                              axi_awaddr* axi_awprot* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid
                              axi_bready axi_araddr* axi_arprot* axi_arvalid axi_rready
-                             tms tdi trst_n scan_in*}]
+                             tms tdi scan_in*}]
 set shift_outputs [all_outputs]
 set_input_delay {*}$test -max 4000 $shift_inputs
 set_input_delay {*}$test -min 0 $shift_inputs
 set_output_delay {*}$test -max 4000 $shift_outputs
 set_output_delay {*}$test -min 0 $shift_outputs
+
+# RESETS
+# The resets assert asynchronously here too, into the synchronizers and the TAP, and force the
+# ready and valid outputs low at once. The bound of one test period leaves those outputs their
+# 40%, and an asynchronous assertion has no clock edge to hold against.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n axi_aresetn trst_n}]
+set_false_path -hold -from [get_ports {core_rst_n axi_aresetn trst_n}]

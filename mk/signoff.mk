@@ -36,8 +36,9 @@ check-floorplan: $(PLACED_DEF)
 check-utilization: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) $(OPENROAD_CHECK) scripts/check_utilization.tcl
 
-check-slvt: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) $(OPENROAD_CHECK) scripts/check_slvt.tcl
+# Timing repair after the tree and routing adds most SLVT cells, so the share is read on the final layout.
+check-slvt: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) $(OPENROAD_CHECK) scripts/check_slvt.tcl
 
 # The flow's last layout has no router violation and no negative slack that signoff/pending doesn't list.
 check-route: $(FINAL_DEF)

@@ -1,0 +1,85 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the flow's own report (setup at SS, hold at FF, extracted after routing) unless the row says sign-off. Cells exclude taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - router DRC
+     - cell area
+     - cells
+     - record
+   * - first synthesis, 12 columns
+     - 0924595
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 30,930 um2 with macros
+     - 94,585
+     - 01-first-synthesis
+   * - placement, array fence on
+     - working tree before 0924595
+     - placement
+     - -21 ps
+     - -1,184 ps
+     -
+     - 129 edges
+     -
+     -
+     - 101,523
+     - 02-placement
+   * - placement, fence off
+     - 0924595
+     - placement
+     - +6.2 ps
+     - 0
+     - -9.8 ps (ideal clocks)
+     - 72 edges
+     -
+     - 15,926 um2
+     - 99,206
+     - 02-placement
+   * - first route
+     - 4ca908f
+     - GDS
+     - +2.0 ps
+     - 0
+     - +7.9 ps
+     - 0 edges without tracks
+     - 0
+     - 16,636 um2
+     - 107,329
+     - 03-first-route
+   * - whole sign-off on the first route
+     - 4ca908f layout, bd94f2f configuration
+     - sign-off
+     - +9.1 ps
+     - 0
+     - +7.7 ps (scan_shift removal -63.1 ps)
+     -
+     - 0
+     - 16,636 um2
+     - 107,329
+     - 05-first-signoff
+   * - CI trial
+     - 32c19d8
+     - GDS
+     - +4.8 ps
+     - 0
+     - +6.6 ps
+     - 0 edges without tracks
+     - 0
+     - 16,900 um2
+     - 108,871
+     - 04-mutants, 06-ci-trial
