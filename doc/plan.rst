@@ -188,24 +188,26 @@ We start from 310 x 155 um, which is 2:1 at the least height and 61% with the es
 Outline
 ~~~~~~~
 
-*To be completed from the first synthesis. Until then the figures here are the plan's estimate.*
-
-The outline follows from the measured cell area A_cells::
+The first synthesis fixed the outline, which follows from the cell area A_cells, counted by the cells' LEF footprints::
 
     A_core = (A_cells + 17,556 um2) / 0.62
     H      = max(155 um, sqrt(A_core / 2))
-    W      = max(295 um, A_core / H)
+    W      = A_core / H
 
-Both sides are rounded up to the placement grid (0.054 um sites, 0.27 um rows).
+Both sides are then rounded up to the macro and placement grids, and the die adds a margin of 2.16 um on each side.
 
-===================  ===============  ==================
-quantity             plan estimate    first synthesis
-===================  ===============  ==================
-A_cells              11,600 um2
-A_core               47,026 um2
-H                    155 um
-W                    303.4 um
-===================  ===============  ==================
+===================  ===============  ==========================
+quantity             plan estimate    synthesis of the CI trial
+===================  ===============  ==========================
+A_cells              11,600 um2       13,340 um2
+A_core               47,026 um2       49,832 um2
+H (core)             155 um           159.84 um after rounding
+W (core)             303.4 um         318.33 um after rounding
+core area                             50,882 um2 (60.7%)
+die                                   322.65 x 164.16 um (1.97:1)
+===================  ===============  ==========================
+
+The netlist is larger than the plan's estimate, mostly in registers of the weight path, the activation write-back and the AXI staging buffer. The core then rounds to 60.7% rather than 62%, because the height is set by whole macro rows.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +317,7 @@ At most 28% of cells may be SLVT, about 23,800 at the planned size. The array is
 Scan chains
 ~~~~~~~~~~~
 
-There are 16 chains of about 900 flops each, ordered by placement, with lengths within 2% of each other (18 flops at 900). A shift then takes about 9 us at 100 MHz.
+There are 16 chains ordered by placement, with lengths within 2% of each other. The plan counted about 900 flops a chain, and the layout of the CI trial holds 20,987 scan flops, 1,311 to 1,312 a chain, so a shift takes about 13 us at 100 MHz.
 
 Test
 ----

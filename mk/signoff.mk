@@ -26,8 +26,10 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-signoff:
+# The whole sign-off from a clean checkout: the flow to GDS, the command, then the project's own checks.
+signoff: gds
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/all
+	$(MAKE) check-route check-clocks check-slvt chains scan-shift control-outputs scan-enable-timing equivalence
 
 # OWN CHECKS
 check-floorplan: $(PLACED_DEF)
