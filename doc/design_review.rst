@@ -31,7 +31,7 @@ Before design work the specification was reviewed against the requirements alone
      - A window released 16 words before the writer reaches it lets the next candidate take 48 of its old words. A candidate 20 cycles after reset takes 54 unwritten words.
      - serious
      - A candidate is taken only when the words written contiguously since reset or the last skip (capped at 128) reach PT_PRE. Refused candidates are counted.
-     - contiguity
+     - bench run window
    * - R5
      - conv2's output 127 needs inputs 127 to 134, and word 16 of one channel is word 0 of the next, so 7 of every 128 outputs read the next channel instead of padding.
      - serious
@@ -46,12 +46,12 @@ Before design work the specification was reviewed against the requirements alone
      - The TAP had synchronous resets, but tck is normally stopped in the field, so its state machine and MBIST control power up random and can start MBIST over the weights.
      - serious
      - trst_n resets the state machine, instruction register and MBIST control update bits directly, with non-scan asynchronous-reset flops outside the chains.
-     - powerup, four-state simulation after reset
+     - bench run mbist (tck stopped through power-up), make control-outputs
    * - R8
      - scan_en rising 4 ns after a rising edge of tck switches the core and AXI trees from a low core_clk to a high tck. They see an extra edge and the TAP's tree none, so chains that cross domains unload misaligned.
      - serious
      - scan_en changes only while tck is low and while core_clk and axi_aclk are held low. A clock-gating check on each mux select, and the integration notes state the protocol.
-     - scan shift simulation with the protocol asserted
+     - make scan-shift (protocol asserted), bench run resets (scan excursion under the protocol)
    * - R9
      - done and the 19 fail bits crossed to tck through separate synchronizers, and done led the last fail bit by about 2 core cycles, so about 14% of polls showed a failing macro as passing.
      - serious
@@ -71,7 +71,7 @@ Before design work the specification was reviewed against the requirements alone
      - 512 products of -128 x -128 reach 2^23 and wrap the signed 24-bit accumulator.
      - minor
      - Activations are symmetric INT8, -127 to 127.
-     - fullscale
+     - bench run descriptors (full-scale cases)
    * - R13
      - 310 x 155 um is 61% with the estimated areas, not 62%.
      - minor
@@ -101,17 +101,17 @@ Before design work the specification was reviewed against the requirements alone
      - No mode timed scan_en switching, and its port budget of 40% of the test period, counted from the rising edge of tck, let it change while tck is high.
      - serious
      - Our own timing run with test_mode 1 and scan_en free, launched from the falling edge of tck, to both mux selects and every scan-enable pin. The integration notes state the launch edge.
-     - scan_en timing run, scan shift simulation
+     - make scan-enable-timing, make scan-shift
    * - S3
      - Paths between core_clk and axi_clk were timed as if the two pins had no skew, but the chip's divider holds them aligned only to within an allowance.
      - serious
      - The 30 ps allowance is added as inter-clock uncertainty on setup and hold in func, scan_capture and mbist, and the integration notes quote the same figure.
-     - placed timing with SLVT share
+     - the SDC of every functional mode (constraints, clocks), timed in the whole sign-off run on the first route
    * - S4
      - The contiguous count read at decision time belonged to the newest word, not the candidate's, so a window could start with stale words.
      - serious
      - The count is carried with each word and compared for the candidate's own word.
-     - contiguity
+     - bench run window
    * - S5
      - An AXI reset alone cleared the thresholds and descriptors under a running classifier, which then refused the descriptors or scored with the wrong ones.
      - minor
