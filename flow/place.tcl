@@ -110,6 +110,11 @@ puts "place: scan enable tree of [llength $scan_enable_tree] nets"
 # Every switching port gets a buffer at its pin, so that the outside sees one known cell
 # and the wire behind it is driven from our side. The scan enable keeps its tree.
 buffer_ports
+
+# The core reset also feeds the test-mode bypass of the reset synchronizers, and the port
+# buffering passes it by, so it gets its buffer by hand, and later repair may not load the port again.
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net core_rst_n -buffer_name core_rst_n_input -net_name core_rst_n_buffered
+set_dont_touch [get_nets core_rst_n]
 repair_design
 
 # REPAIR
