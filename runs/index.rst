@@ -83,3 +83,14 @@ One row for each run that decided something. Slack is the flow's own report (set
      - 16,900 um2
      - 108,871
      - 04-mutants, 06-ci-trial
+   * - core_rst_n port buffer
+     - 562b1c3
+     - final
+     - +1.3 ps
+     - 0
+     - +8.0 ps
+     - 0 edges without tracks
+     - 0
+     - 16,759 um2 with taps
+     - 108,560
+     - 07-reset-port-buffer
