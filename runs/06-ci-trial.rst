@@ -26,3 +26,5 @@ CI trial on a clean clone
 The lock check reads N/A in a clone without the locked limits beside it; CI has them.
 
 The SLVT share rose from 10.7% on the first route to 20.3% here, after timing repair at global route. It stays under the specification's 28%, and the CI check now reads it on the final layout rather than the placed one.
+
+A second trial on a clean clone of commit 4f98b7f, after the port buffer of runs/07-reset-port-buffer.rst, passed in 2,094 s with the same steps. The flow gave setup +1.3 ps at SS, hold +8.0 ps at FF and router DRC 0, SLVT 10.2% on the final layout, core_clk skew 70.9 ps against the check's 71.4 ps, and the routed netlist was proved equivalent to the RTL. The early sign-off took about 16 minutes of it, beside another sign-off run on the machine.
