@@ -3,7 +3,7 @@ Whole sign-off on the first routed layout
 
 ``signoff run signoff/kiewa_trg.toml`` ran on the first routed layout (commit 4ca908f) with the configuration of commit bd94f2f. It took about 90 minutes with four jobs beside other work. The RTL had already moved on (commits 0a5b3af and 30f0efe), so the checks that compare the layout with the RTL were expected to fail, and did.
 
-Passed: lock, size, design, bench, coverage (90% of lines and branches), equiv, macros, placement, grid, antenna (the kit has no antenna rules), lvs (metal traced to every pin, macros as black boxes), routing, power, parasitics, corners, sdc, constrained and exceptions.
+Passed: lock, size, design, bench, goals, drc, clocks, coverage (90% of lines and branches), equiv, macros, placement, grid, antenna (the kit has no antenna rules), lvs (metal traced to every pin, macros as black boxes), routing, power, parasitics, corners, sdc, constrained and exceptions.
 
 Timing at sign-off, worst over each mode:
 
@@ -44,4 +44,4 @@ Failed, each now a row in signoff/pending:
 - electrical: core_rst_n has no port buffer.
 - ir: 5.80% on VDD and 4.15% on VSS against 2.4%. The worst cells lie at the east end of the array, beyond the last bump column, and the mesh has not been sized against the measured power yet.
 
-The whole run had not finished drc and clocks when these figures were taken.
+The run ended as SIGNOFF FAIL after about two hours. drc (on 113 of 561 windows, as the command draws them), clocks and goals passed as well; most FAIL verdicts were pending rows under which nothing failed any more, which signoff/pending has since dropped. The workload power was 102.7 mW.
