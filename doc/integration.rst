@@ -63,7 +63,7 @@ test                 tms, tdi, tdo, scan_en, scan_in, scan_out    test_clk    40
 - scan_en's 40% counts from the falling edge of tck.
 - During scan shift every other port is also held to 40% of the test period on tck.
 - Every input is timed as driven by a BUFx4_ASAP7_75t_R, and every output into 10 fF. A weaker driver or a larger load is not covered.
-- axi_aresetn falls under the AXI budget, because its release into the reset synchronizer is timed. Outside scan shift, core_rst_n, trst_n and test_mode carry no budget.
+- core_rst_n, axi_aresetn and trst_n carry no budget in any mode. Their assertion is asynchronous and is bounded to one AXI period (one test period while shifting), and test_mode is static.
 
 Through-bus
 -----------
