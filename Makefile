@@ -73,7 +73,10 @@ PICTURE_FILES = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) flow/picture.tcl
 3_place_settings  = $(LAYOUT_VERSION) $(NUM_CORES) $(DONT_USE_CELLS)
 3_picture_files   = $(RESULTS_DIR)/3_place.def $(PICTURE_FILES)
 3_picture_settings = $(PICTURE_VERSION) $(NUM_CORES)
-4_cts_files       = $(RESULTS_DIR)/3_place.odb $(CORNER_LIBS) $(FLOW_COMMON) $(REPORT_SCRIPT) flow/cts.tcl \
+3_spares_files    = $(RESULTS_DIR)/3_place.odb $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(LIB_FILES) $(MACRO_LIB_FILES) \
+                    $(FLOW_COMMON) flow/spare_cells.tcl
+3_spares_settings = $(LAYOUT_VERSION) $(NUM_CORES)
+4_cts_files       = $(RESULTS_DIR)/3_spares.odb $(CORNER_LIBS) $(FLOW_COMMON) $(REPORT_SCRIPT) flow/cts.tcl \
                     flow/scan_order.tcl
 4_cts_settings    = $(LAYOUT_VERSION) $(NUM_CORES) $(DONT_USE_CELLS)
 5_route_files     = $(RESULTS_DIR)/4_cts.odb $(CORNER_LIBS) $(FLOW_COMMON) $(REPORT_SCRIPT) flow/route.tcl
@@ -96,7 +99,8 @@ $(INPUTS_DIR)/%: FORCE
 $(INPUTS_DIR)/2_floorplan: $(RESULTS_DIR)/synth.v
 $(INPUTS_DIR)/3_place: $(RESULTS_DIR)/2_floorplan.odb
 $(INPUTS_DIR)/3_picture: $(RESULTS_DIR)/3_place.def
-$(INPUTS_DIR)/4_cts: $(RESULTS_DIR)/3_place.odb
+$(INPUTS_DIR)/3_spares: $(RESULTS_DIR)/3_place.odb
+$(INPUTS_DIR)/4_cts: $(RESULTS_DIR)/3_spares.odb
 $(INPUTS_DIR)/5_route: $(RESULTS_DIR)/4_cts.odb
 $(INPUTS_DIR)/6_final: $(RESULTS_DIR)/6_eco_mbist.odb
 $(INPUTS_DIR)/6_picture: $(RESULTS_DIR)/final.def
@@ -135,6 +139,11 @@ $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def &: $(INPUTS_DIR)/3_place
 
 $(REPORTS_DIR)/3_place.png: $(INPUTS_DIR)/3_picture
 	$(call run_stage,3_picture,$(call draw_picture,$(RESULTS_DIR)/3_place.def,$@))
+
+# Spare cells for metal-only changes, after placement and before the clock tree
+spares: $(RESULTS_DIR)/3_spares.odb
+$(RESULTS_DIR)/3_spares.odb $(RESULTS_DIR)/3_spares.def &: $(INPUTS_DIR)/3_spares
+	$(call run_stage,3_spares,$(run_layout) flow/spare_cells.tcl)
 
 cts: $(RESULTS_DIR)/4_cts.odb
 $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def &: $(INPUTS_DIR)/4_cts
@@ -244,4 +253,4 @@ include tools/unit_cells.mk
 include mk/products.mk
 
 FORCE:
-.PHONY: synth floorplan place cts route eco final gds views clean FORCE
+.PHONY: synth floorplan place spares cts route eco final gds views clean FORCE

@@ -4,7 +4,7 @@ set library_corners {slow LIB_FILES fast FAST_LIB_FILES}
 source $flow_dir/libraries.tcl
 source $flow_dir/reports.tcl
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/3_spares.odb
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $hold_cells

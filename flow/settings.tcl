@@ -66,6 +66,42 @@ set thru_stages       {west *u_thru_pipe.west_* middle *u_thru_pipe.middle_* eas
 set place_seed        1
 set place_hooks       [list [file join [file dirname [info script]] scan_stitch.tcl]] ;# run after global placement
 
+# SPARE CELLS
+# Clusters for metal-only changes, placed after global placement. Each control unit's registers
+# must lie within 25 um of a cluster; the rest of the core gets one at a coarser pitch.
+set spare_control_units {
+  axi     u_axi_regs.*
+  pretrigger u_trace.u_pretrigger.*
+  event   u_trace.u_event_control.*
+  trace   u_trace.u_trace_buffer.*
+  sequencer u_classifier.u_layer_sequencer.*
+  readout u_trace.u_readout.*
+  tap     u_jtag_tap.*
+  mbist   u_mbist_controller.*
+}
+set spare_reach       25.0  ;# um, register to cluster centre
+set spare_plan_radius 18.0  ;# um, leaves room for the bins and legalization
+set spare_bin         4.0   ;# um
+set spare_coarse_pitch 45.0 ;# um
+set spare_macro_clearance 2.0 ;# um, centre to macro edge, inside the 10 um memory channels
+set spare_cluster_rows 5
+set spare_tie_cell    TIELOx1_ASAP7_75t_R
+set spare_mix {
+  flop  SDFHx1_ASAP7_75t_R   8
+  nand  NAND2x1_ASAP7_75t_R  6
+  nor   NOR2x1_ASAP7_75t_R   6
+  inv   INVx1_ASAP7_75t_R    6
+  buf   BUFx2_ASAP7_75t_R    3
+  aoi21 AOI21x1_ASAP7_75t_R  3
+  oai21 OAI21x1_ASAP7_75t_R  3
+  aoi22 AOI22x1_ASAP7_75t_R  2
+  oai22 OAI22x1_ASAP7_75t_R  2
+  xor   XOR2x1_ASAP7_75t_R   3
+  xnor  XNOR2x1_ASAP7_75t_R  2
+  mux   AO22x1_ASAP7_75t_R   4
+  gate  ICGx1_ASAP7_75t_R    1
+}
+
 # CLOCK TREE
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL

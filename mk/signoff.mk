@@ -15,7 +15,7 @@ OPENROAD_CHECK = openroad -no_init -no_splash -exit
 ci: test-model signoff-function
 	$(MAKE) $(FLOW_GOAL)
 	$(MAKE) check-route signoff-early check-floorplan check-utilization check-slvt check-clocks check-bumps check-faults chains \
-	  array-spread
+	  array-spread spare-cells
 	$(MAKE) equivalence
 
 test-model:
@@ -33,7 +33,7 @@ signoff-early: $(PLACED_DEF)
 # The test checks read the final database.
 signoff: gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/all
-	$(MAKE) check-route check-floorplan check-utilization check-slvt check-bumps
+	$(MAKE) check-route check-floorplan check-utilization check-slvt check-bumps spare-cells
 	$(MAKE) -j 4 check-clock-trees
 	$(MAKE) -j 2 views
 	$(MAKE) -j 4 view-checks mode-reports
@@ -78,7 +78,7 @@ bumps: $(PLACED_DEF)
 	python3 scripts/bump_sources.py $(PLACED_DEF)
 
 # Each own check must fail on its bad input, and name what is wrong.
-check-faults: $(PLACED_DEF) mode-ir-fails power-breakdown-fails array-spread-fails
+check-faults: $(PLACED_DEF) mode-ir-fails power-breakdown-fails array-spread-fails spare-cells-fails
 	scripts/expect_failure.sh "floorplan_macros .*R180" \
 	  env DEF=$(PLACED_DEF) SYNTH=$(RESULTS_DIR)/synth.v FAULTS=tests/cases/floorplan_faults.tcl PENDING=/dev/null \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
@@ -131,3 +131,17 @@ array-spread-fails: $(SPREAD_DATABASE)
 	  PENDING=/dev/null $(run_layout) scripts/array_spread.tcl
 
 .PHONY: array-spread array-spread-fails
+
+# SPARE CELLS
+# The spare cells by type and cluster, their ties, their share of the cell area, and the
+# largest distance from a register of each control unit to a cluster, on any database
+# (SPARE_DATABASE=build/.../final.odb). The placed database before the spare stage has none.
+SPARE_DATABASE ?= $(RESULTS_DIR)/final.odb
+SPARE_REPORT   ?= $(REPORTS_DIR)/spare_cells.txt
+spare-cells: $(SPARE_DATABASE)
+	set -o pipefail; SPARE_DATABASE=$< $(run_layout) scripts/check_spares.tcl | tee $(SPARE_REPORT)
+
+spare-cells-fails: $(RESULTS_DIR)/3_place.odb
+	scripts/expect_failure.sh "spare_cells 0 clusters" env SPARE_DATABASE=$< $(run_layout) scripts/check_spares.tcl
+
+.PHONY: spare-cells spare-cells-fails
