@@ -246,6 +246,7 @@ include mk/signoff.mk
 include mk/handoff.mk
 include tools/simulation.mk
 include mk/scan.mk
+include mk/gates.mk
 include mk/hold.mk
 include mk/power.mk
 include tools/equivalence.mk

@@ -50,4 +50,32 @@ equivalence-products-fails:
 	  $(call products_check,$(REQUANT_SCOPES),$(REQUANT_REGISTERS)) --work $(PRODUCTS_DIR)/swapped \
 	  --swap $(call quoted,$(PRODUCTS_SWAP))
 
-.PHONY: equivalence-products equivalence-pe-products equivalence-other-products equivalence-products-fails
+# POINTS LEFT TO RANDOM SIMULATION
+# The sign-off's RTL comparison lists in points.txt what it did not prove. A point counts as
+# covered only where a proof above claims it and its results give that bit as equivalent on
+# the same netlist, so these proofs must have run on EQUIV_NETLIST first.
+RANDOM_POINTS   ?= $(SIGNOFF_OUT)/all/rtl/points.txt
+REQUANT_RESULTS ?= $(PRODUCTS_DIR)/requant
+PE_RESULTS      ?= $(PRODUCTS_DIR)/pe
+OTHER_RESULTS   ?= $(PRODUCTS_DIR)/other
+WINDOW_ENERGIES ?= u_trace.u_pretrigger.energy[*]
+WINDOW_REASON   ?= the window energies read the history array, which comes in as one memory whose words do not pair by name with the flops
+
+random_points = python3 scripts/random_points.py --points $(1) --netlist $(EQUIV_NETLIST) \
+  --proof equivalence-products $(REQUANT_RESULTS) '$(REQUANT_SCOPES)' '$(REQUANT_REGISTERS)' \
+  --proof equivalence-pe-products $(PE_RESULTS) '$(PE_SCOPES)' '$(PE_REGISTERS)' \
+  --proof equivalence-other-products $(OTHER_RESULTS) '$(OTHER_SCOPES)' '$(OTHER_REGISTERS)' \
+  --left '$(WINDOW_ENERGIES)' '$(WINDOW_REASON)'
+
+random-points:
+	@$(call random_points,$(RANDOM_POINTS))
+
+# Bad inputs: a line of another form, and a claimed bit past the end of its register that no
+# proof has a result for. The second needs the proofs' results, as random-points does.
+random-points-fails:
+	@scripts/expect_failure.sh "random points: .*line 3 does not parse" $(call random_points,tests/cases/points_unparsed.txt)
+	@scripts/expect_failure.sh "random points: .*product_high\[28\], no result" \
+	  $(call random_points,tests/cases/points_unproved.txt)
+
+.PHONY: equivalence-products equivalence-pe-products equivalence-other-products equivalence-products-fails \
+        random-points random-points-fails

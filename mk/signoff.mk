@@ -12,7 +12,7 @@ FINAL_DEF      ?= $(RESULTS_DIR)/final.def
 OPENROAD_CHECK = openroad -no_init -no_splash -exit
 
 # CONTINUOUS INTEGRATION
-ci: test-model signoff-function
+ci: test-model signoff-function check-gates
 	$(MAKE) $(FLOW_GOAL)
 	$(MAKE) check-route signoff-early check-floorplan check-utilization check-slvt check-clocks check-bumps check-faults chains \
 	  array-spread spare-cells
@@ -33,7 +33,7 @@ signoff-early: $(PLACED_DEF)
 # The test checks read the final database.
 signoff: gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/all
-	$(MAKE) check-route check-floorplan check-utilization check-slvt check-bumps spare-cells
+	$(MAKE) check-route check-floorplan check-utilization check-slvt check-bumps spare-cells check-gates
 	$(MAKE) -j 4 check-clock-trees
 	$(MAKE) -j 2 views
 	$(MAKE) -j 4 view-checks mode-reports

@@ -2,6 +2,7 @@
 import argparse
 import concurrent.futures
 import gzip
+import hashlib
 import json
 import os
 import re
@@ -92,6 +93,11 @@ def check_flavours(used, functions, modelled):
             fail(f"{cell} differs in function from {rvt}, so the RVT model does not apply")
         checked += 1
     return checked
+
+
+def digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
 
 
 def cell_types(text):
@@ -450,6 +456,12 @@ def main():
         results = list(pool.map(lambda job: prove(work, job[0], *job[1], args.timeout), enumerate(groups)))
 
     # VERDICT
+    # Every compared bit goes into results.tsv with the verdict of its scope and the digest of
+    # the netlist proved, so that a count of covered points can tell which netlist it holds for.
+    with open(os.path.join(work, "results.tsv"), "w") as handle:
+        handle.write(f"netlist\t{netlist}\t{digest(netlist)}\n")
+        for scope, bits, verdict, _ in results:
+            handle.writelines(f"bit\t{bit}\t{scope}\t{verdict}\n" for bit in bits)
     for scope, bits, verdict, seconds in results:
         print(f"{scope}: {len(bits)} register bits {verdict} ({seconds:.0f} s)")
     failed = [(scope, verdict) for scope, _, verdict, _ in results if verdict != "equivalent"]
