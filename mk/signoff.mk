@@ -39,6 +39,7 @@ signoff: gds
 	$(MAKE) -j 4 view-checks mode-reports
 	$(MAKE) CHAIN_DATABASE=$(RESULTS_DIR)/final.odb chains scan-shift control-outputs scan-enable-timing
 	$(MAKE) equivalence equivalence-products equivalence-pe-products equivalence-other-products
+	$(MAKE) random-points random-points-fails
 
 # OWN CHECKS
 check-floorplan: $(PLACED_DEF)
@@ -78,7 +79,7 @@ bumps: $(PLACED_DEF)
 	python3 scripts/bump_sources.py $(PLACED_DEF)
 
 # Each own check must fail on its bad input, and name what is wrong.
-check-faults: $(PLACED_DEF) mode-ir-fails power-breakdown-fails array-spread-fails spare-cells-fails
+check-faults: $(PLACED_DEF) mode-ir-fails power-breakdown-fails array-spread-fails spare-cells-fails check-gates-fails
 	scripts/expect_failure.sh "floorplan_macros .*R180" \
 	  env DEF=$(PLACED_DEF) SYNTH=$(RESULTS_DIR)/synth.v FAULTS=tests/cases/floorplan_faults.tcl PENDING=/dev/null \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl

@@ -1,0 +1,38 @@
+# CLOCK GATES ON THE RTL
+# The testbench runs again on the RTL with a watch bound into every clock_gate, and a gated clock
+# must not rise while the gate's enable and test enable are low. Only the RTL has these instances,
+# so the watch stays out of design.json, and the sign-off's builds of the bench never read it.
+GATE_DIR     ?= $(RESULTS_DIR)/gates
+GATE_THREADS ?= 4
+GATE_WATCH    = tests/gates/gate_watch.sv
+BENCH_FILES   = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+GATE_MODELS   = $(SIM_MACROS) $(SCAN_DIR)/cells.v
+GATE_BUILD    = $(bench_build) --binary --timing -j $(GATE_THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
+                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+                --top-module kiewa_trg_tb
+
+# gate_bench(name, RTL files): the bench with the watch in GATE_DIR/name
+define gate_bench
+$(GATE_DIR)/$(1)/obj/Vkiewa_trg_tb: $(2) $(GATE_MODELS) $(BENCH_FILES) $(GATE_WATCH)
+	@mkdir -p $$(@D)
+	$(GATE_BUILD) -Mdir $$(@D) $$^ > $(GATE_DIR)/$(1)/verilate.log 2>&1 || { tail -n 30 $(GATE_DIR)/$(1)/verilate.log; exit 1; }
+endef
+$(eval $(call gate_bench,rtl,$(RTL_FILES)))
+
+check-gates: $(GATE_DIR)/rtl/obj/Vkiewa_trg_tb
+	python3 scripts/check_gates.py $< --logs $(GATE_DIR)/rtl/runs
+
+# Bad input: a copy of the RTL in which every PE's gate takes 1 as its test enable, so that the
+# PE banks are clocked while the classifier is idle. Nothing at the ports shows it.
+GATE_MUTANT_PE = $(GATE_DIR)/mutant/pe.sv
+$(GATE_MUTANT_PE): rtl/pe.sv
+	@mkdir -p $(@D)
+	sed 's/\.test_en(scan_en)/.test_en(1'\''b1)/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 1
+$(eval $(call gate_bench,mutant,$(patsubst rtl/pe.sv,$(GATE_MUTANT_PE),$(RTL_FILES))))
+
+check-gates-fails: $(GATE_DIR)/mutant/obj/Vkiewa_trg_tb
+	scripts/expect_failure.sh "check_gates \+test=workload: .*u_active_gate" \
+	  python3 scripts/check_gates.py $< --logs $(GATE_DIR)/mutant/runs --runs +test=workload
+
+.PHONY: check-gates check-gates-fails
