@@ -395,6 +395,42 @@ south     test                               39     M5, M7    under the trace ro
 
 Pins that sit beside a macro row reach the band on M5 to M7 over the macros. The output registers of the east interfaces sit in a strip along the east edge, and the readout's last stage is a two-entry skid buffer there, so ro_ready is taken by a register beside its pin. The clock roots and both clock muxes sit at the north edge between the weights and the array. Macro clock pins hang on the register tree through their clock gates.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells in its base layers, so that a late functional fix can be made in metal alone. The mix is sized for the changes that such a block usually needs late: a register bit or a few of configuration or status, a gate in a condition, a mux on a select and an inverted polarity. Every cluster holds the same 50 cells:
+
+=======================  =====  ==========================================================
+cell                     count  use
+=======================  =====  ==========================================================
+SDFHx1 (scan flop)       8      a register bit, the kind the design's registers use
+NAND2x1, NOR2x1          6, 6   a gate in a condition
+INVx1                    6      an inverted polarity, or a delay of two in series
+BUFx2                    3      a buffer on a new load
+AOI21x1, OAI21x1         3, 3   a term added to an enable or a select
+AOI22x1, OAI22x1         2, 2   two terms
+XOR2x1, XNOR2x1          3, 2   a compare or a parity bit
+AO22x1                   4      a mux, with an inverter on its select
+ICGx1                    1      a clock gate for a new register group
+TIELOx1                  1      holds every input of the cluster
+=======================  =====  ==========================================================
+
+A cluster is 7.4 um2. Every input of every spare, the clock, scan, scan-enable and gate-enable pins included, is held low by the cluster's own tie cell, and every output is left open. The clock pins are therefore on no clock tree, and no spare flop is in a scan chain, because each one's scan input is on the tie net and the chain scripts skip such a flop. The tie net and the combinational spares are marked dont_touch, so that repair neither buffers nor removes them. The flops and the clock gate are left free, because the clock tree builder stops on a flop that is dont_touch.
+
+The clusters are placed by a flow stage of their own (``flow/spare_cells.tcl``) after placement and before the clock tree. It finds the registers of the control units by name: the AXI slave and configuration registers, the pre-trigger, event control, trace-buffer control, layer sequencer, readout, the TAP and the MBIST controller. A greedy cover then puts a cluster at the free point that reaches the most registers not yet within 18 um of a cluster, until every register is, which leaves room under the 25 um that a change may need to travel for the grid and the legalizer. Centres keep 2 um from the macros, so that clusters also fit the 10 um memory channels, where the trace-buffer and wrapper registers sit. The band, the array, the accumulators and the memories then get a cluster at each point of a 45 um grid that no control cluster already serves. The clusters are legalized with the rest of the cells.
+
+=========================================  ==========================================
+item                                       release 1.2 (make spare-cells)
+=========================================  ==========================================
+clusters                                   43 (29 for the control units, 14 coarse)
+spare cells                                2,150 (344 of them flops)
+spare area                                 319.7 um2, 1.99% of the 16,072 um2 of
+                                           standard cells (1.5 to 3% asked)
+farthest control register from a cluster   20.3 um (AXI slave), at most 25 um asked
+=========================================  ==========================================
+
+``make spare-cells`` lists the spares by type and cluster on any database, checks their ties, their share of the cell area and the largest distance from a register of each control unit to a cluster centre, and fails on the placed database from before the spare stage, which has none. A metal-only change takes the nearest free spare of each type that it needs, as described in *kiewa-trg integration notes*, section Metal-only changes.
+
 Power
 -----
 
@@ -477,6 +513,7 @@ Test
 ----
 
 - Full scan in 16 chains with a lockup latch wherever a chain changes clock domain. The scan flops are swapped in after the floorplan and stitched by location after a first global placement, by our own database scripts. Once the clock tree is built, each chain keeps its flops and is walked again leaf by leaf down the tree, so that neighbours in a chain share a clock cell and the shift paths need almost no hold buffers (runs/14-hold-buffers). The TAP state machine and instruction register, the reset synchronizers and the lockup latches stay out of the chains. The TAP's MBIST data registers are scanned, so chains cross all three domains, and shift hold across the three trees is the main test risk.
+- The 344 spare flops and 43 spare clock gates stay out of the chains and off the clock trees, with every input on a tie net (section Spare cells). The chains count only scan flops whose scan input is wired, so a spare flop that a metal change takes into use is not scanned unless the change also stitches it.
 - MBIST runs March C- with a solid and a checkerboard background on all 19 macros in parallel at core speed, 5,120 cycles plus pipeline, well under the limit of 30,000. The TAP instructions and registers are given in *kiewa-trg interface*, section TAP and MBIST. Only done crosses to tck through a synchronizer, and it rises at least 32 core cycles after the last compare.
 - A four-state simulation shows that no control output is unknown after reset, with tck stopped.
 - A scan shift simulation flushes every chain on the final netlist with the scan_en protocol asserted, and MBIST runs on the final netlist with the project's macro model and an injected fault.

@@ -112,7 +112,12 @@ placement-picture: runs/placement.png
 runs/placement.png: $(FINAL_DEF) scripts/layout_map.py
 	python3 scripts/layout_map.py $(FINAL_DEF) $@ --lef $(SC_LEFS) $(MACRO_LEFS)
 
-.PHONY: placement-picture
+# The spare clusters alone in colour, for the run record of the spare cells
+spare-picture: runs/spare_cells.png
+runs/spare_cells.png: $(FINAL_DEF) scripts/layout_map.py
+	python3 scripts/layout_map.py $(FINAL_DEF) $@ --lef $(SC_LEFS) $(MACRO_LEFS) --highlight "spare cells"
+
+.PHONY: placement-picture spare-picture
 
 # ARRAY SPREAD
 # Where the PE cells sit by row and column, and the length of the row broadcast, the partial-sum

@@ -12,6 +12,7 @@ import zlib
 # two colours takes them in turn by the sum of the indexes in its name, so that the PE tiles
 # and the columns under them show as a checkerboard.
 UNITS = [
+    ("spare cells", r"spare_c\d+_", [(230, 0, 200)]),
     ("pe array, tiles in turn", r"u_classifier\.u_pe_array\.g_row\[(\d+)\]\.g_column\[(\d+)\]\.",
      [(52, 101, 196), (120, 165, 235)]),
     ("pe array, row and control registers", r"u_classifier\.u_pe_array\.", [(200, 40, 60)]),
@@ -24,6 +25,7 @@ UNITS = [
     ("AXI, TAP, MBIST", r"u_(axi_regs|jtag_tap|mbist_controller)\.", [(170, 160, 40)]),
 ]
 OTHER = (200, 200, 200)
+FADED = (225, 225, 225)
 MACRO = (70, 70, 80)
 BACKGROUND = (255, 255, 255)
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -108,6 +110,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
+    parser.add_argument("--highlight", help="draw only this unit in colour, the rest in grey")
     args = parser.parse_args()
 
     sizes, blocks = read_sizes(args.lef)
@@ -131,6 +134,8 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             cell_width, cell_height = cell_height, cell_width
         label, colour = colour_of(name, master, blocks, patterns)
+        if args.highlight and label != args.highlight and master not in blocks:
+            colour = FADED
         counts[label] = counts.get(label, 0) + 1
         left = int((x - die[0]) * args.scale)
         right = max(left + 1, int((x + cell_width - die[0]) * args.scale))
