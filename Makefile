@@ -252,6 +252,7 @@ include mk/power.mk
 include tools/equivalence.mk
 include tools/unit_cells.mk
 include mk/products.mk
+include mk/eco.mk
 
 FORCE:
 .PHONY: synth floorplan place spares cts route eco final gds views clean FORCE

@@ -79,7 +79,8 @@ bumps: $(PLACED_DEF)
 	python3 scripts/bump_sources.py $(PLACED_DEF)
 
 # Each own check must fail on its bad input, and name what is wrong.
-check-faults: $(PLACED_DEF) mode-ir-fails power-breakdown-fails array-spread-fails spare-cells-fails check-gates-fails
+check-faults: $(PLACED_DEF) mode-ir-fails power-breakdown-fails array-spread-fails spare-cells-fails check-gates-fails \
+    metal-eco-fails
 	scripts/expect_failure.sh "floorplan_macros .*R180" \
 	  env DEF=$(PLACED_DEF) SYNTH=$(RESULTS_DIR)/synth.v FAULTS=tests/cases/floorplan_faults.tcl PENDING=/dev/null \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl

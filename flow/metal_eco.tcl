@@ -1,0 +1,580 @@
+# METAL-ONLY ECO ON THE RELEASED LAYOUT
+# A change list rewires spare cells that the layout already holds, and only the nets that it
+# touches are routed again. No cell is placed, moved, resized or added, so every base layer
+# stays as released and only metal and via masks change.
+#
+# The change list is plain text, one statement a line, with comments from # to the end of
+# the line. Names are the database's, with or without the backslashes before brackets.
+#   use NAME TYPE near INSTANCE         the nearest free spare of TYPE (a master such as
+#                                       INVx1_ASAP7_75t_R or INVx1, or a function such as INV,
+#                                       NAND2, SDFH, ICG) to INSTANCE, called NAME on later lines
+#   net NAME                            a new net
+#   net NAME of INSTANCE/PIN            the net that is on that pin now, called NAME on later lines
+#   disconnect INSTANCE/PIN             takes the pin off its net
+#   disconnect INSTANCE/PIN from NET    the same, and fails unless the pin is on NET
+#   connect INSTANCE/PIN NET            puts the pin on NET (a NAME from above or a net of the
+#                                       database); a spare's input leaves its tie net by itself,
+#                                       any other connected pin must be disconnected first
+# Statements run in order. A spare is free while every input is on a spare tie net
+# (spare_<cluster>_low) and no output is connected.
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+
+set eco_name $::env(ECO_NAME)
+set eco_list $::env(ECO_LIST)
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$::env(RESULTS_DIR)/final.odb"}]
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/eco/$eco_name"}]
+set ::env(REPORTS_DIR) $eco_dir/reports
+set reports $::env(REPORTS_DIR)
+file mkdir $eco_dir $reports
+
+proc eco_fail {message} {
+  puts "FAIL metal_eco $message"
+  exit 1
+}
+
+# CHANGE LIST
+# Read and checked for form before the database is loaded.
+set statements {}
+set file [open $eco_list]
+set number 0
+foreach line [split [read $file] \n] {
+  incr number
+  set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+  if {[llength $words] == 0} {
+    continue
+  }
+  set where "$eco_list line $number"
+  set count [llength $words]
+  switch -- [lindex $words 0] {
+    use {
+      set valid [expr {$count == 5 && [lindex $words 3] eq "near"}]
+      set form "use NAME TYPE near INSTANCE"
+    }
+    net {
+      set valid [expr {$count == 2 || ($count == 4 && [lindex $words 2] eq "of")}]
+      set form "net NAME, or net NAME of INSTANCE/PIN"
+    }
+    disconnect {
+      set valid [expr {$count == 2 || ($count == 4 && [lindex $words 2] eq "from")}]
+      set form "disconnect INSTANCE/PIN, or disconnect INSTANCE/PIN from NET"
+    }
+    connect {
+      set valid [expr {$count == 3}]
+      set form "connect INSTANCE/PIN NET"
+    }
+    default {
+      eco_fail "$where: unknown statement '[lindex $words 0]'"
+    }
+  }
+  if {!$valid} {
+    eco_fail "$where: expected '$form'"
+  }
+  lappend statements [list $where {*}$words]
+}
+close $file
+if {[llength $statements] == 0} {
+  eco_fail "$eco_list: no statement"
+}
+
+# DESIGN
+set library_corners {slow LIB_FILES fast FAST_LIB_FILES}
+source $flow_dir/libraries.tcl
+source $flow_dir/reports.tcl
+
+read_db $eco_input
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_max_transition -clock_path $clock_slew [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform gives the bump mesh layers no resistance.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set rules $::env(PLATFORM_DIR)/$extraction_rules
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# TIMING BEFORE THE CHANGE
+extract_parasitics -for_timing -ext_model_file $rules
+stage_summary eco_${eco_name}_before
+
+# STATE BEFORE THE CHANGE
+# Every instance with its master, place and orientation, and every signal net's wire as
+# the router's encoding, to count afterwards what moved and which wires changed.
+proc instance_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc wire_codes {} {
+  set codes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    set code {}
+    if {$wire ne "NULL"} {
+      set length [$wire count]
+      for {set index 0} {$index < $length} {incr index} {
+        lappend code [$wire getOpcode $index] [$wire getData $index]
+      }
+    }
+    dict set codes [$net getName] $code
+  }
+  return $codes
+}
+
+set places_before [instance_places]
+set wires_before [wire_codes]
+
+# SPARES
+proc is_tie_net {net} {
+  return [expr {$net ne "NULL" && [string match spare_*_low [$net getName]]}]
+}
+
+proc is_free_spare {inst} {
+  if {![string match spare_* [$inst getName]] || [string match spare_*_tie [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![is_tie_net [$iterm getNet]]} {
+      return 0
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A master answers to its own name, to its name without the library suffix (INVx1) and to
+# its function without the drive strength (INV).
+proc master_types {master_name} {
+  set short [regsub {_ASAP7_.*$} $master_name ""]
+  set function [regsub {x[0-9p]+$} $short ""]
+  return [lsort -unique [list [string toupper $master_name] [string toupper $short] [string toupper $function]]]
+}
+
+set free_spares {}
+foreach inst [$block getInsts] {
+  if {[is_free_spare $inst]} {
+    lappend free_spares $inst
+  }
+}
+puts "metal_eco: [llength $free_spares] free spares in $eco_input"
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# NAMES
+set cells {}
+set nets {}
+set used {}
+
+proc find_instance {name} {
+  global cells block
+  if {[dict exists $cells $name]} {
+    return [dict get $cells $name]
+  }
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+proc find_net {name} {
+  global nets block
+  if {[dict exists $nets $name]} {
+    return [dict get $nets $name]
+  }
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+proc find_pin {where text} {
+  if {![regexp {^(.+)/([^/]+)$} $text - inst_name pin_name]} {
+    eco_fail "$where: '$text' is not INSTANCE/PIN"
+  }
+  set inst [find_instance $inst_name]
+  if {$inst eq "NULL"} {
+    eco_fail "$where: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set master [$inst getMaster]
+  if {$iterm eq "NULL"} {
+    set pins [lmap mterm [$master getMTerms] {$mterm getName}]
+    eco_fail "$where: [$inst getName] ([$master getName]) has no pin $pin_name, only [join [lsort $pins] {, }]"
+  }
+  if {[$iterm getSigType] in {POWER GROUND}} {
+    eco_fail "$where: [$inst getName]/$pin_name is a supply pin"
+  }
+  return $iterm
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc check_new_name {where name} {
+  global cells nets block
+  if {[dict exists $cells $name] || [dict exists $nets $name]} {
+    eco_fail "$where: $name is named twice"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    eco_fail "$where: $name is an instance of the design already"
+  }
+}
+
+# Drivers of a net: output pins of cells and the design's input ports
+proc net_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [pin_name $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers [$bterm getName]
+    }
+  }
+  return $drivers
+}
+
+# Spare gates and the tie nets are dont_touch in the release. The flag is lifted for the
+# edits and set again after them.
+set held {}
+proc lift_dont_touch {args} {
+  global held
+  foreach object $args {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+}
+
+# EDITS
+# The incremental session of the global router follows every connection made or removed
+# until it ends.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
+set touched {}
+set created {}
+set opened {}
+foreach statement $statements {
+  set words [lassign $statement where keyword]
+  switch -- $keyword {
+    use {
+      lassign $words name type - anchor_name
+      check_new_name $where $name
+      set anchor [find_instance $anchor_name]
+      if {$anchor eq "NULL"} {
+        eco_fail "$where: no instance $anchor_name"
+      }
+      lassign [center $anchor] anchor_x anchor_y
+      set best NULL
+      foreach spare $free_spares {
+        if {[dict exists $used [$spare getName]]} {
+          continue
+        }
+        if {[string toupper $type] ni [master_types [[$spare getMaster] getName]]} {
+          continue
+        }
+        lassign [center $spare] x y
+        set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+          set best $spare
+          set best_distance $distance
+        }
+      }
+      if {$best eq "NULL"} {
+        set left {}
+        foreach spare $free_spares {
+          if {![dict exists $used [$spare getName]]} {
+            dict incr left [regsub {_ASAP7_.*$} [[$spare getMaster] getName] ""]
+          }
+        }
+        set inventory [join [lmap {master count} $left {format "%s %d" $master $count}] {, }]
+        eco_fail "$where: no free spare of type $type is left (free: [expr {$inventory eq "" ? "none" : $inventory}])"
+      }
+      dict set cells $name $best
+      dict set used [$best getName] [list $name $type [$anchor getName] $best_distance]
+    }
+    net {
+      lassign $words name - pin
+      check_new_name $where $name
+      if {$pin eq ""} {
+        if {[find_net $name] ne "NULL"} {
+          eco_fail "$where: net $name exists already"
+        }
+        set net [odb::dbNet_create $block $name]
+        lappend created $name
+      } else {
+        set net [[find_pin $where $pin] getNet]
+        if {$net eq "NULL"} {
+          eco_fail "$where: $pin is on no net"
+        }
+      }
+      dict set nets $name $net
+    }
+    disconnect {
+      lassign $words pin - expected_name
+      set iterm [find_pin $where $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        eco_fail "$where: [pin_name $iterm] is on no net"
+      }
+      if {$expected_name ne ""} {
+        set expected [find_net $expected_name]
+        if {$expected eq "NULL"} {
+          eco_fail "$where: no net $expected_name"
+        }
+        if {$expected ne $net} {
+          eco_fail "$where: [pin_name $iterm] is on net [$net getName], not on $expected_name"
+        }
+      }
+      dict set touched [$net getName] $net
+      lift_dont_touch [$iterm getInst] $net
+      $iterm disconnect
+      if {[$iterm isInputSignal]} {
+        dict set opened [pin_name $iterm] $iterm
+      }
+    }
+    connect {
+      lassign $words pin net_name
+      set iterm [find_pin $where $pin]
+      set net [find_net $net_name]
+      if {$net eq "NULL"} {
+        eco_fail "$where: no net $net_name (a new one needs 'net $net_name')"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        eco_fail "$where: $net_name is a supply net"
+      }
+      set current [$iterm getNet]
+      if {$current ne "NULL"} {
+        if {!([$iterm isInputSignal] && [is_tie_net $current])} {
+          eco_fail "$where: [pin_name $iterm] is on net [$current getName]; disconnect it first"
+        }
+        dict set touched [$current getName] $current
+        lift_dont_touch [$iterm getInst] $current
+        $iterm disconnect
+      }
+      if {[$iterm isOutputSignal] && [llength [net_drivers $net]] > 0} {
+        eco_fail "$where: $net_name is driven by [join [net_drivers $net] {, }] already"
+      }
+      lift_dont_touch [$iterm getInst] $net
+      $iterm connect $net
+      dict set touched [$net getName] $net
+      dict unset opened [pin_name $iterm]
+    }
+  }
+}
+
+foreach object $held {
+  $object setDoNotTouch 1
+}
+
+# CONNECTIVITY AFTER THE EDITS
+foreach {name iterm} $opened {
+  eco_fail "$eco_list: input $name is left on no net"
+}
+foreach {name net} $touched {
+  set drivers [net_drivers $net]
+  if {[llength $drivers] != 1} {
+    eco_fail "$eco_list: net $name has [llength $drivers] drivers[expr {[llength $drivers] ? " ([join $drivers {, }])" : ""}]"
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {$name in $created} {
+      eco_fail "$eco_list: new net $name drives nothing"
+    }
+    puts "metal_eco: net $name drives nothing now"
+  }
+}
+foreach {spare_name use} $used {
+  set driving 0
+  foreach iterm [[$block findInst $spare_name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set driving 1
+    }
+  }
+  if {!$driving} {
+    eco_fail "$eco_list: spare $spare_name ([lindex $use 0]) is used, and its output is on no net"
+  }
+}
+
+# ROUTING
+# The touched nets lose their wires and are routed again; the router loads every other wire
+# as it stands, and may move some of them to make way.
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set drc_report $reports/eco_${eco_name}_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set violations [marker_count $drc_report]
+
+# CHECKS
+set places_after [instance_places]
+set added {}
+set removed {}
+set moved {}
+set resized {}
+dict for {name place} $places_before {
+  if {![dict exists $places_after $name]} {
+    lappend removed $name
+    continue
+  }
+  set after [dict get $places_after $name]
+  if {[lindex $after 0] ne [lindex $place 0]} {
+    lappend resized $name
+  }
+  if {[lrange $after 1 end] ne [lrange $place 1 end]} {
+    lappend moved $name
+  }
+}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name]} {
+    lappend added $name
+  }
+}
+
+set unrouted {}
+foreach {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+
+set wires_after [wire_codes]
+set changed {}
+dict for {name code} $wires_after {
+  if {[dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $code} {
+    lappend changed $name
+  }
+}
+
+# REPORT
+set lines {}
+lappend lines "metal-only ECO $eco_name, written by flow/metal_eco.tcl"
+lappend lines "change list              $eco_list"
+lappend lines "start                    $eco_input"
+lappend lines "free spares at start     [llength $free_spares]"
+lappend lines ""
+lappend lines "cells used               [dict size $used]"
+foreach {spare_name use} $used {
+  lassign $use name type anchor distance
+  set inst [$block findInst $spare_name]
+  lassign [$inst getLocation] x y
+  lappend lines [format "  %-16s %-6s %-18s %-20s at (%.3f, %.3f) um, %.2f um from %s" $name $type \
+    $spare_name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {double($distance) / $dbu}] $anchor]
+}
+lappend lines ""
+lappend lines "nets changed             [dict size $touched]"
+foreach name [lsort [dict keys $touched]] {
+  set net [dict get $touched $name]
+  set status [expr {$name in $created ? "new" : "existing"}]
+  lappend lines [format "  %-40s %-8s %d pins, driver %s" $name $status \
+    [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] [join [net_drivers $net] {, }]]
+}
+lappend lines "nets rerouted            [expr {[dict size $touched] - [llength $unrouted]}]"
+lappend lines "frozen except            \[[join [lmap name [lsort [dict keys $touched]] {string cat ' $name '}] {, }]\]"
+lappend lines "nets left unrouted       [llength $unrouted] [lrange $unrouted 0 9]"
+lappend lines "other nets with changed wires [llength $changed] [lrange $changed 0 19]"
+lappend lines "router violations        $violations"
+lappend lines "instances added          [llength $added] [lrange $added 0 9]"
+lappend lines "instances removed        [llength $removed] [lrange $removed 0 9]"
+lappend lines "instances moved          [llength $moved] [lrange $moved 0 9]"
+lappend lines "instances resized        [llength $resized] [lrange $resized 0 9]"
+
+proc write_report {lines} {
+  global reports eco_name
+  set file [open $reports/eco_${eco_name}.rpt w]
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
+}
+
+# VERDICT
+# Only wires may change in a metal-only ECO. A failing change writes its report and no layout.
+set placed [expr {[llength $added] + [llength $removed] + [llength $moved] + [llength $resized]}]
+set failure ""
+if {$placed > 0} {
+  set failure "[llength $added] instances added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized"
+} elseif {[llength $unrouted] > 0} {
+  set failure "[llength $unrouted] changed nets have no wire: [lrange $unrouted 0 9]"
+} elseif {$violations > 0} {
+  set failure "the router left $violations violations, see $drc_report"
+}
+if {$failure ne ""} {
+  write_report $lines
+  eco_fail "$eco_name: $failure"
+}
+
+# LAYOUT
+# Written before extraction, which drops the router's patches.
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $eco_dir/final.v
+
+# TIMING AFTER THE CHANGE
+extract_parasitics -for_timing -ext_model_file $rules
+stage_summary eco_${eco_name}
+stage_paths eco_${eco_name}
+
+# Worst paths through each changed net but the tie nets, whose constant is not timed
+set path_file $reports/eco_${eco_name}_changed_paths.rpt
+file delete -force $path_file
+lappend lines "" "worst slack through the changed nets (ps)"
+lappend lines [format "  %-40s %12s %12s" net "setup slow" "hold fast"]
+foreach name [lsort [dict keys $touched]] {
+  set timed_net [get_nets -quiet $name]
+  if {[is_tie_net [dict get $touched $name]] || $timed_net eq ""} {
+    continue
+  }
+  set slacks {}
+  foreach {corner path_delay} {slow max fast min} {
+    set path_ends [find_timing_paths -through $timed_net -path_delay $path_delay -scenes $corner -group_path_count 1]
+    set worst ""
+    foreach path_end $path_ends {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend slacks [expr {$worst eq "" ? "untimed" : [format %.1f $worst]}]
+    report_checks -through $timed_net -path_delay $path_delay -scenes $corner -fields {slew cap fanout} \
+      -digits 1 >> $path_file
+  }
+  lappend lines [format "  %-40s %12s %12s" $name {*}$slacks]
+}
+
+foreach {title stage} [list "before the change" eco_${eco_name}_before "after the change" eco_${eco_name}] {
+  set file [open $reports/${stage}_summary.rpt]
+  lappend lines "" $title [string trimright [read $file]]
+  close $file
+}
+write_report $lines
