@@ -105,6 +105,7 @@ set spare_mix {
 # CLOCK TREE
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_root_muxes {u_core_clock_mux u_axi_clock_mux} ;# moved to the centre of their clock pins before the tree
 set clock_wire_layer  M5
 set clock_slew        44.0  ;# ps at SS, under the 60 ps limit with room for routing
 set clock_skew        30.0  ;# ps, the skew allowed between port registers
