@@ -1,9 +1,10 @@
 # Trial of the metal-only ECO: configuration bit cfg_pt_coinc_window[2] reaches its four
 # functional loads through two spare inverters in series, so the function is unchanged.
-# Its scan path to the next flop of the chain stays on the register's own net.
+# On the layout of release 1.2 the loads hang behind a hold buffer of the register's scan path,
+# whose output net is the one that the pair takes over.
 use inverter_first INV near u_axi_regs.cfg_pt_coinc_window[2]$_SDFFE_PP0P_
 use inverter_second INV near u_axi_regs.cfg_pt_coinc_window[2]$_SDFFE_PP0P_
-net register_out of u_axi_regs.cfg_pt_coinc_window[2]$_SDFFE_PP0P_/QN
+net register_out of hold13807/Y
 net eco_trial_inverted
 net eco_trial_restored
 
