@@ -11,7 +11,7 @@ POWER_SPEF     ?= $(SIGNOFF_OUT)/all/parasitics/TT.spef
 FUNC_POWER     ?= $(SIGNOFF_OUT)/all/power/instances.tsv
 POWER_LIBS      = $(call corner_libs,TT,$(LAYOUT_VT_LIST))
 POWER_VOLTS     = 0.7
-POWER_MODES     = func mbist scan_shift scan_capture scan_capture_estimates
+POWER_MODES     = func mbist scan_shift scan_capture scan_capture_estimates scan_capture_signoff_sheets
 
 # The specification's estimates for a macro at one access per cycle
 MACRO_ACCESS_MW = fakeram_256x64=1.2 fakeram_256x128=2.2
@@ -24,6 +24,7 @@ MBIST_TO_NS   = 12390
 # Capture: the launch and capture edges at 20 and 20.714 ns, over two core periods. Its power
 # follows the pattern by several percent, so it takes the busiest of a few random patterns.
 SHIFT_DUMP_NS   = 1000
+SHIFT_DUMP_END_NS = 5100  # the rest of the bench's 42,000 shifts would fill the disk
 SHIFT_WINDOW    = --from-ns 1025 --to-ns 5025
 CAPTURE_DUMP_NS = 19
 CAPTURE_WINDOW  = --from-ns 19.9 --to-ns 21.328
@@ -34,12 +35,12 @@ $(POWER_DIR)/sources/VDD.loc $(POWER_DIR)/sources/VSS.loc &: signoff/kiewa_trg.b
     flow/settings.tcl
 	python3 scripts/power_sources.py signoff/kiewa_trg.bumps.toml $(POWER_DIR)/sources --volts $(POWER_VOLTS)
 
-# drop_run(mode, power table, macro powers): the drop solver on one mode's instance powers
+# drop_run(mode, power table, macro powers, sheet table): the drop solver on one mode's instance powers
 define drop_run
-$(POWER_DIR)/$(1)/ir/ir.log: $(2) $(POWER_DEF) $(POWER_DIR)/sources/VDD.loc scripts/mode_ir.tcl
+$(POWER_DIR)/$(1)/ir/ir.log: $(2) $(POWER_DEF) $(POWER_DIR)/sources/VDD.loc scripts/mode_ir.tcl $(4)
 	@mkdir -p $$(@D)
 	cp $(POWER_DIR)/sources/VDD.loc $(POWER_DIR)/sources/VSS.loc $$(@D)
-	DEF=$(POWER_DEF) IR_POWER=$(2) IR_OUT=$$(@D) IR_VOLTS=$(POWER_VOLTS) IR_MACRO_MW="$(3)" \
+	DEF=$(POWER_DEF) IR_POWER=$(2) IR_OUT=$$(@D) IR_VOLTS=$(POWER_VOLTS) IR_MACRO_MW="$(3)" IR_SHEETS="$(4)" \
 	  $(OPENROAD_CHECK) scripts/mode_ir.tcl > $$(@D)/ir.out 2>&1 || { tail -n 20 $$(@D)/ir.out; exit 1; }
 	mv $$(@D)/ir.out $$@
 endef
@@ -84,7 +85,7 @@ $(POWER_DIR)/scan_capture/obj/Vscan_capture_tb: $(POWER_CELLS) tests/scan/scan_c
 $(POWER_DIR)/scan_shift/activity.tsv: $(POWER_DIR)/scan_shift/obj/Vscan_shift_tb $(POWER_SCAN_DIR)/scan_chains.hex \
     scripts/vcd_activity.py
 	$< +verilator+rand+reset+2 +verilator+seed+1 +chains=$(POWER_SCAN_DIR)/scan_chains.hex \
-	  +vcd=$(@D)/shift.vcd +dump_from_ns=$(SHIFT_DUMP_NS) > $(@D)/shift.log
+	  +vcd=$(@D)/shift.vcd +dump_from_ns=$(SHIFT_DUMP_NS) +dump_to_ns=$(SHIFT_DUMP_END_NS) > $(@D)/shift.log
 	grep -q '^PASS scan_shift' $(@D)/shift.log
 	python3 scripts/vcd_activity.py $(@D)/shift.vcd $@ --scope scan_shift_tb.dut $(SHIFT_WINDOW)
 	rm -f $(@D)/shift.vcd
@@ -117,6 +118,9 @@ $(eval $(call drop_run,scan_capture,$(POWER_DIR)/scan_capture/power/instances.ts
 # Test mode opens every macro's clock gate, so each macro is clocked on both capture pulses. The
 # Liberty's clock energy then gives about 3.9 mW a macro, three times the specification's estimate.
 $(eval $(call drop_run,scan_capture_estimates,$(POWER_DIR)/scan_capture/power/instances.tsv,$(MACRO_ACCESS_MW)))
+
+# The same capture with the sheet and cut resistances that the sign-off's drop analysis reads
+$(eval $(call drop_run,scan_capture_signoff_sheets,$(POWER_DIR)/scan_capture/power/instances.tsv,,signoff/ir_sheets.txt))
 
 # JUDGEMENT
 # The modes run one after another, because each solver session takes several GB.

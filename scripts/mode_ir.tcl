@@ -40,6 +40,29 @@ dict for {name kohm} $layer_kohm {
   }
 }
 
+# A sheet table (IR_SHEETS: layer and ohms per square or per cut on each line) replaces them,
+# for a drop read with the sign-off analysis's resistances.
+if {[env_or IR_SHEETS ""] ne ""} {
+  set sheet_file [open $::env(IR_SHEETS)]
+  set sheets 0
+  while {[gets $sheet_file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+([0-9.eE+-]+)\s*$} $line -> name ohms]} {
+      stop "unread line in $::env(IR_SHEETS): $line"
+    }
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      stop "no layer $name in the technology"
+    }
+    $layer setResistance $ohms
+    incr sheets
+  }
+  close $sheet_file
+  puts "mode_ir: $sheets layer and cut resistances from $::env(IR_SHEETS)"
+}
+
 # INSTANCE POWER
 set table [open $power_file]
 gets $table
