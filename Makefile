@@ -207,7 +207,7 @@ TYPICAL_LIB_FILES = $(call corner_libs,TT,$(LAYOUT_VT_LIST))
 OPENROAD_VERSION  = $(shell openroad -version 2>&1 | head -1)
 export TYPICAL_LIB_FILES
 
-8_views_files    += $(TYPICAL_LIB_FILES) $(RESULTS_DIR)/final.def
+8_views_files    += $(TYPICAL_LIB_FILES) $(RESULTS_DIR)/final.def scripts/test_holds.tcl
 8_views_settings += $(OPENROAD_VERSION) $(VIEW_CORNERS)
 
 VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef)

@@ -81,10 +81,13 @@ if {$step eq "timing"} {
 
 # MODE CONSTRAINTS
 # Written with all three corners loaded, so that each budget counts from the register that
-# stays nearest the mean clock arrival at every corner.
+# stays nearest the mean clock arrival at every corner. The test modes' constants on scan_en and
+# test_mode are written on the loads of their trees, so that the registers behind the clock gates
+# stay clocked in the timer that reads the SDC.
 if {$step eq "constraints"} {
   set mode $::env(VIEW_MODE)
-  read_sdc constraints/$mode.sdc
+  source $flow_dir/../scripts/test_holds.tcl
+  read_mode_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   set sdc $views/${design}_$mode.sdc
   write_sdc $sdc

@@ -36,30 +36,25 @@ view-ports-fails: $(HANDOFF_DIR)/ports_slow.tsv $(HANDOFF_DIR)/ports_fast.tsv $(
 	  PORT_TIMING=$(HANDOFF_DIR)/ports_slow.tsv FAULTS=tests/cases/view_pin_faults.tcl \
 	  $(OPENROAD_CHECK) scripts/check_view_ports.tcl
 
-# The kit's clock gates pass CLK to GCLK only when ENA or SE is 1, and OpenSTA then passes no
-# edge where SE is held at 1, so in the test modes every register behind a gate would go untimed.
-# The check reads run-time copies of the sequential libraries without that condition.
-STA_LIB_DIR  = $(HANDOFF_DIR)/liberty
-sta_libs     = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(STA_LIB_DIR)/$(notdir $(lib)),$(lib)))
-STA_SEQ_LIBS = $(filter $(STA_LIB_DIR)/%,$(call sta_libs,$(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES)))
+# The views are read with the kit's own libraries, as chip integration reads them.
 corner_lib_files = $(if $(filter slow,$(1)),$(LIB_FILES),$(if $(filter typical,$(1)),$(TYPICAL_LIB_FILES),$(FAST_LIB_FILES)))
 
-$(STA_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
-	@mkdir -p $(@D)
-	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
-
 view-timing: $(VIEW_RUNS:%=view-timing-%)
-view-timing-%: $(VIEW_FILES) $(SIGNOFF_REPORT) $(STA_SEQ_LIBS)
+view-timing-%: $(VIEW_FILES) $(SIGNOFF_REPORT)
 	$(call run_check,$(HANDOFF_DIR)/view_timing_$*.log,VIEW_MODE=$(word 1,$(subst -, ,$*)) \
 	  VIEW_CORNER=$(word 2,$(subst -, ,$*)) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
-	  VIEW_LIBERTY="$(call sta_libs,$(call corner_lib_files,$(word 2,$(subst -, ,$*))))" \
+	  VIEW_LIBERTY="$(call corner_lib_files,$(word 2,$(subst -, ,$*)))" \
 	  $(STA_CHECK) scripts/check_view_timing.tcl)
 
-# Bad input: a delay cell more in the netlist, in front of the worst setup endpoint
-view-timing-fails: $(VIEW_FILES) $(SIGNOFF_REPORT) $(STA_SEQ_LIBS)
+# Bad inputs: a delay cell more in the netlist, in front of the worst setup endpoint, and the
+# shift SDC with scan_en held at the port again
+view-timing-fails: $(VIEW_FILES) $(SIGNOFF_REPORT)
 	scripts/expect_failure.sh "view_timing_func_slow_setup" env PENDING=/dev/null VIEW_MODE=func VIEW_CORNER=slow \
-	  SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEW_LIBERTY="$(call sta_libs,$(LIB_FILES))" \
+	  SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEW_LIBERTY="$(LIB_FILES)" \
 	  FAULTS=tests/cases/view_timing_faults.tcl $(STA_CHECK) scripts/check_view_timing.tcl
+	scripts/expect_failure.sh "view_timing_scan_shift_slow_unclocked .* [1-9][0-9]* with no rising clock edge" \
+	  env PENDING=/dev/null VIEW_MODE=scan_shift VIEW_CORNER=slow SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  VIEW_LIBERTY="$(LIB_FILES)" FAULTS=tests/cases/view_clock_faults.tcl $(STA_CHECK) scripts/check_view_timing.tcl
 
 view-checks: view-ports view-timing
 view-checks-fails: view-ports-fails view-timing-fails
@@ -78,7 +73,8 @@ $(MODE_REPORTS)/summary.tsv: $(MODE_RUNS:%=$(MODE_REPORTS)/%.row)
 	  printf 'setup_start\tsetup_end\thold_start\thold_end\n'; cat $^; } > $@
 	@cut -f 1-8 $@ | column -t
 
-$(MODE_REPORTS)/%.row: $(RESULTS_DIR)/final.odb $(VIEW_SPEFS) $(MODE_SDCS) scripts/mode_report.tcl flow/reports.tcl
+$(MODE_REPORTS)/%.row: $(RESULTS_DIR)/final.odb $(VIEW_SPEFS) $(MODE_SDCS) scripts/mode_report.tcl scripts/test_holds.tcl \
+    flow/reports.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,mode_$*,MODE_REPORTS=$(MODE_REPORTS) REPORT_THREADS=$(REPORT_THREADS) \
 	  REPORT_CORNER=$(lastword $(subst _, ,$*)) REPORT_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \

@@ -71,6 +71,21 @@ check-clocks-%: $(FINAL_DEF)
 	spef=$(CLOCK_SPEF)/$$corner.spef; [ -f $$spef ] || spef=; \
 	DEF=$(FINAL_DEF) SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$$spef $(OPENROAD_CHECK) scripts/check_clocks.tcl
 
+# Bad inputs: a netlist with one flop whose clock pin is tied low beside two tied spare cells,
+# the same without the holds, and the final layout in the shift without the holds, where the
+# timer loses the rising edge behind every clock gate
+check-clocks-fails: $(FINAL_DEF)
+	scripts/expect_failure.sh "clocks_unclocked .* 1 with no rising clock edge \(u_orphan/CLK\), 2 spare clock pins tied" \
+	  env NETLIST=tests/cases/test_hold.v TOP=test_hold SDC=tests/cases/test_hold.sdc PENDING=/dev/null \
+	  $(OPENROAD_CHECK) scripts/check_clocks.tcl
+	scripts/expect_failure.sh "clocks_unclocked .* 3 with no rising clock edge" \
+	  env NETLIST=tests/cases/test_hold.v TOP=test_hold SDC=tests/cases/test_hold.sdc PENDING=/dev/null TEST_HOLDS=off \
+	  $(OPENROAD_CHECK) scripts/check_clocks.tcl
+	spef=$(CLOCK_SPEF)/FF.spef; [ -f $$spef ] || spef=; \
+	scripts/expect_failure.sh "clocks_unclocked .* [1-9][0-9]* with no rising clock edge" \
+	  env DEF=$(FINAL_DEF) SDC=constraints/scan_shift.sdc CORNER=FF SPEF=$$spef PENDING=/dev/null TEST_HOLDS=off \
+	  $(OPENROAD_CHECK) scripts/check_clocks.tcl
+
 # The committed feed points must follow the outline.
 check-bumps: $(PLACED_DEF)
 	python3 scripts/bump_sources.py $(PLACED_DEF) --check
@@ -80,7 +95,7 @@ bumps: $(PLACED_DEF)
 
 # Each own check must fail on its bad input, and name what is wrong.
 check-faults: $(PLACED_DEF) mode-ir-fails power-breakdown-fails array-spread-fails spare-cells-fails check-gates-fails \
-    metal-eco-fails
+    metal-eco-fails check-clocks-fails
 	scripts/expect_failure.sh "floorplan_macros .*R180" \
 	  env DEF=$(PLACED_DEF) SYNTH=$(RESULTS_DIR)/synth.v FAULTS=tests/cases/floorplan_faults.tcl PENDING=/dev/null \
 	  $(OPENROAD_CHECK) scripts/check_floorplan.tcl
@@ -104,7 +119,7 @@ check-faults: $(PLACED_DEF) mode-ir-fails power-breakdown-fails array-spread-fai
 	  $(OPENROAD_CHECK) scripts/check_clocks.tcl
 
 .PHONY: ci test-model signoff-function signoff-early signoff check-floorplan check-utilization check-slvt \
-        check-clocks check-clock-trees check-route check-bumps bumps check-faults
+        check-clocks check-clock-trees check-clocks-fails check-route check-bumps bumps check-faults
 
 # PLACEMENT PICTURE
 # The README's picture: the final placement with cells coloured by unit and no wires. The

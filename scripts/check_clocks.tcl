@@ -1,6 +1,7 @@
 set script_dir [file dirname [info script]]
 source $script_dir/layout_common.tcl
 source $script_dir/../flow/reports.tcl
+source $script_dir/test_holds.tcl
 
 # LAYOUT
 # A layout with its clock tree (DEF), or a netlist alone (NETLIST and TOP)
@@ -30,12 +31,21 @@ if {[info exists ::env(NETLIST)]} {
 set ::clock_tree_built 1
 set sdc_file [env_or SDC constraints/func.sdc]
 set mode [file rootname [file tail $sdc_file]]
-read_sdc $sdc_file
+read_mode_sdc $sdc_file
 # PARASITICS
-# Extracted from the routed wires with the platform's rules, or read from SPEF. The platform's
+# Extracted from the routed wires with the platform's rules, or read from SPEF, whose divider
+# ('|' where instance names hold a '/') the session takes while it reads the file. The platform's
 # estimate for unrouted clock nets is far above the M5 that the tree runs on.
 if {[env_or SPEF ""] ne ""} {
+  set divider /
+  set file [open $::env(SPEF)]
+  while {[gets $file line] >= 0 && ![string match {\*D_NET*} $line]} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+  }
+  close $file
+  sta::set_path_divider $divider
   read_spef $::env(SPEF)
+  sta::set_path_divider /
 } elseif {![info exists ::env(NETLIST)]} {
   source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 X
@@ -50,6 +60,7 @@ set_propagated_clock [all_clocks]
 # item names the corner, so that a miss at one corner can stand open without hiding another.
 set skew_pct      [env_or SKEW_PCT 10.0]
 set insertion_max [env_or INSERTION_PS 357.0]
+set skews {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![llength [all_registers -clock $name -clock_pins]]} continue
@@ -61,11 +72,20 @@ foreach clock [all_clocks] {
     item ${name}_$corner 0 "no latency reported"
     continue
   }
+  dict set skews $name $skew
   set skew_limit [expr {$period * $skew_pct / 100.0}]
   item ${name}_$corner [expr {$skew <= $skew_limit && $late <= $insertion_max}] \
     [format "insertion %.1f to %.1f ps (at most %.0f), skew %.1f ps (at most %.1f) at %s in %s" \
       $early $late $insertion_max $skew $skew_limit $corner $mode]
 }
+
+# UNCLOCKED PINS
+# Every register, macro and clock gate clock pin takes a rising clock edge. The clock pins of
+# spare cells are tied off on purpose and counted apart.
+lassign [unclocked_clock_pins] clock_pins unclocked tied
+item unclocked [expr {[llength $clock_pins] > 0 && [llength $unclocked] == 0}] \
+  "[llength $clock_pins] register, macro and gate clock pins, [llength $unclocked] with no rising clock edge\
+    ([some $unclocked]), [llength $tied] spare clock pins tied at $corner in $mode"
 
 # GATED BRANCHES
 # Each register or macro clock pin belongs to the free tree or to the branch behind the last
@@ -103,7 +123,7 @@ proc clock_sinks_by_gate {} {
         continue
       }
       if {!$gate && ([$master isBlock] || [$master findMTerm CLK] ne "NULL")} {
-        dict set sinks [string map {\\ {}} [$inst getName]]/$pin $branch
+        dict set sinks [string map {\\ {}} [$inst getName]]/$pin [list $branch [$master isBlock]]
         continue
       }
       set next $branch
@@ -120,48 +140,71 @@ proc clock_sinks_by_gate {} {
   return $sinks
 }
 
+# Count, then min, mean and max of the late and of the early arrivals of one class of sinks
+proc spread {class arrivals} {
+  if {![dict exists $arrivals "$class late"]} {
+    return "$class none"
+  }
+  set text "$class [llength [dict get $arrivals "$class late"]]"
+  foreach side {late early} {
+    set times [dict get $arrivals "$class $side"]
+    append text [format ", %s %.1f/%.1f/%.1f" $side [tcl::mathfunc::min {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+  }
+  return $text
+}
+
 set sink_branches [clock_sinks_by_gate]
+set notes {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set free {}
   set gated {}
   set gates {}
   set unplaced {}
-  set unclocked {}
+  set classes {}
+  set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
   foreach pin [all_registers -clock $name -clock_pins] {
-    if {[lsearch -exact [get_name [get_property $pin clocks]] $name] < 0} {
+    if {$name ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
       continue
     }
     if {![dict exists $sink_branches [get_full_name $pin]]} {
       lappend unplaced [get_full_name $pin]
       continue
     }
-    set branch [dict get $sink_branches [get_full_name $pin]]
-    # The timer gives no rising edge behind a clock gate whose test enable is held at 1, so
-    # such a sink is listed rather than compared.
+    lassign [dict get $sink_branches [get_full_name $pin]] branch macro
+    # A pin without a rising edge is counted by the unclocked item. A sink on the inverted
+    # clock, such as the TAP's falling-edge tdo flop, counts from the clock's falling edge.
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-      lappend unclocked [get_full_name $pin]
       continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {[string is double -strict $fall] && $fall < $arrival} {
+      set arrival [expr {$arrival - $fall_edge}]
+      set early [expr {$early - $fall_edge}]
     }
     if {$branch eq "free"} {
       lappend free $arrival
+      set class free
     } else {
       lappend gated $arrival
       dict set gates $branch 1
+      set class [expr {$macro ? "behind macro gates" : "behind register gates"}]
     }
+    dict lappend classes "$class late" $arrival
+    dict lappend classes "$class early" $early
   }
   if {[llength $unplaced]} {
     item ${name}_gated 0 "[llength $unplaced] register clock pins of $name not reached from a clock port ([some $unplaced]) at $corner in $mode"
     continue
   }
-  if {[llength $unclocked]} {
-    item ${name}_unclocked 0 "[llength $unclocked] register clock pins of $name with no rising clock edge by the timer\
-      ([some $unclocked]) at $corner in $mode"
-  }
   if {![llength $gated]} {
     continue
   }
+  lappend notes "$name insertion in ps (min/mean/max) at $corner in $mode: [spread free $classes];\
+    [spread "behind register gates" $classes]; [spread "behind macro gates" $classes]"
   if {![llength $free]} {
     item ${name}_gated 0 "no free sink of $name to compare its gated branches with at $corner in $mode"
     continue
@@ -198,5 +241,26 @@ item slew [expr {[llength $tree_pins] > 0 && [llength $over] == 0}] \
   [format "%d tree pins, worst %.1f ps at %s (at most %.0f), %d over%s at %s in %s" [llength $tree_pins] \
     $worst_slew $worst_pin $slew_limit [llength $over] \
     [expr {[llength $over] ? " ([some $over])" : ""}] $corner $mode]
+
+# DERATE ON THE TREE
+# Not an item: each clock's skew again with the 5% derate taken off the clock network, to show
+# how much of the skew the derate makes.
+foreach side {-early -late} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -clock $side $kind 1.0
+  }
+}
+dict for {name skew} $skews {
+  sta::redirect_string_begin
+  report_clock_latency -clock $name -digits 2
+  set latency_report [sta::redirect_string_end]
+  if {[regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n\s+(-?[\d.]+) skew} $latency_report -> early late plain]} {
+    lappend notes [format "%s skew %.1f ps, %.1f ps with the clock network at derate 1.0, so %.1f ps from the derate, at %s in %s" \
+      $name $skew $plain [expr {$skew - $plain}] $corner $mode]
+  }
+}
+foreach note $notes {
+  puts "NOTE  $note"
+}
 
 finish clocks

@@ -39,6 +39,14 @@ set scan_ports [llength [concat [get_ports -quiet scan_in*] [get_ports -quiet sc
 item ${mode}_${corner}_netlist [expr {$scan_flops > 0 && $mbist_cells > 0 && $scan_ports == 32}] \
   "$scan_flops scan flops, $mbist_cells MBIST controller cells, $scan_ports scan ports"
 
+# CLOCKS
+# As chip integration reads the views, with the kit's own libraries: every register, macro and
+# clock gate clock pin takes a rising clock edge from the delivered SDC.
+lassign [unclocked_clock_pins] clock_pins unclocked tied
+item ${mode}_${corner}_unclocked [expr {[llength $clock_pins] > 0 && [llength $unclocked] == 0}] \
+  "[llength $clock_pins] register, macro and gate clock pins, [llength $unclocked] with no rising clock edge\
+    ([some $unclocked]), [llength $tied] spare clock pins tied"
+
 # SLACK AGAINST SIGN-OFF
 set file [open $report_file]
 set figures [dict get [json::json2dict [read $file]] figures]

@@ -174,3 +174,32 @@ proc finish {check} {
   puts "$check: $passed passed, $failed failed, $open open"
   exit [expr {$failed > 0}]
 }
+
+# Register, macro and clock gate clock pins without a rising clock edge, as {pins unclocked
+# tied}. A spare cell's clock pin (instance spare_*) driven by a tie cell is counted apart.
+proc unclocked_clock_pins {} {
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+  set pins [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]]
+  set unclocked {}
+  set tied {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[llength [get_property $pin clocks]] && [string is double -strict $arrival] && abs($arrival) < 1e9} {
+      continue
+    }
+    set tie 0
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set tie 1
+        }
+      }
+    }
+    if {$tie} {
+      lappend tied [get_full_name $pin]
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  list $pins $unclocked $tied
+}

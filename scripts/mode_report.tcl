@@ -1,6 +1,7 @@
 set script_dir [file dirname [info script]]
 set flow_dir [file join $script_dir .. flow]
 source $script_dir/layout_common.tcl
+source $script_dir/test_holds.tcl
 
 # ONE MODE AT ONE CORNER
 # The final database with the extracted parasitics of the hand-off views (the platform's one set
@@ -17,7 +18,7 @@ set spef [env_or REPORT_SPEF $::env(RESULTS_DIR)/views/$::env(DESIGN_NAME)_$corn
 read_db $database
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc [file join $script_dir .. constraints $mode.sdc]
+read_mode_sdc [file join $script_dir .. constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 read_spef $spef
 
