@@ -1,7 +1,7 @@
 kiewa-trg design review
 =======================
 
-Before design work the specification was reviewed against the requirements alone. Each pass looked for one kind of failure (ordinary operation, limits and mode changes, budgets), and every finding was worked through as a concrete case. The rows R1 to R16 are that review. The rows S1 to S5 come from a second reading of the specification, in which the cases were worked by hand with no run. The rows G1 to G3 are the review of the register clock gating of release 1.1, made on the first gated RTL (commit 3032fbe) and its flow run, with the cases worked through the RTL, the constraints and the routed layout. Every fix below is in the specification, and the last column names the testbench run or flow run that covers it.
+Before design work the specification was reviewed against the requirements alone. Each pass looked for one kind of failure (ordinary operation, limits and mode changes, budgets), and every finding was worked through as a concrete case. The rows R1 to R16 are that review. The rows S1 to S5 come from a second reading of the specification, in which the cases were worked by hand with no run. The rows G1 to G3 are the review of the register clock gating of release 1.1, made on the first gated RTL (commit 3032fbe) and its flow run, with the cases worked through the RTL, the constraints and the routed layout. The rows E1 to E4 are the review of the spare cells and the metal-only ECO stage of release 1.2, worked through the first layout with spares and the ECO trial. Every fix below is in the specification, and the last column names the testbench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,27 @@ Before design work the specification was reviewed against the requirements alone
      - No mode timed scan_en switching, and its port budget of 40% of the test period, counted from the rising edge of tck, let it change while tck is high.
      - serious
      - Our own timing run with test_mode 1 and scan_en free, launched from the falling edge of tck, to both mux selects and every scan-enable pin. The integration notes state the launch edge.
-     - make scan-enable-timing, make scan-shift
+     - make scan-enable-timing
+   * - E1
+     - A spare flop or clock gate has its clock pin on a tie net, so it is a register without a clock. The clock check, which fails on any clock pin without a rising edge, would fail on all 387 of them, or a rule that skipped them by name could hide a real unclocked register.
+     - minor
+     - The clock check counts a pin apart only where the instance is a spare and its clock pin is driven by a tie cell, and prints that count. The sign-off's structure, constrained and equiv checks passed on the first layout with spares with no entry for them.
+     - make check-clock-trees, make check-clocks-fails (a tied flop that is not a spare fails)
+   * - E2
+     - The spare flops are scan flops. If the chain scripts took every scan flop, the 344 spares would join the chains with their inputs tied, and the chain lengths would no longer match the design's registers.
+     - minor
+     - Each spare's scan input is on the same tie net as its data input, and the chain scripts skip a scan flop whose SI shares the D net. make spare-cells checks that every free spare's clock, scan and enable pins stay on the tie net.
+     - make chains, make spare-cells
+   * - E3
+     - A metal-only change routes its nets again, and the router may also move neighbouring wires. If the frozen check only kept the cells, a change could alter any wire of the release unseen.
+     - serious
+     - The ECO configuration keeps the base layers and every routing layer as released, except the nets that the stage's report lists as changed, which the configuration names under except with a reason. The stage itself fails if any instance is added, moved, removed or resized, and reports every other net whose wires changed, which the frozen check then fails.
+     - make signoff-eco on the trial, make metal-eco-fails
+   * - E4
+     - The spare stage moves cells around every cluster, and the clock trees came out differently: the core tree about 12 ps later and the AXI tree 7 ps earlier at FF, and the hold buffers on the paths from the AXI registers into the core rose from 179 to 792.
+     - minor
+     - The tree step moves each root clock mux to the centre of the clock pins that it reaches before the tree is built, which also removes a detour of 113 ps at SS in the core clock's insertion. The AXI-to-core paths then lose about 27 ps of setup and meet at +25.7 ps at SS.
+     - runs/18-spare-cells; the sign-off's slack check on the 1.2 layout, make scan-shift
    * - S3
      - Paths between core_clk and axi_clk were timed as if the two pins had no skew, but the chip's divider holds them aligned only to within an allowance.
      - serious
@@ -132,3 +152,23 @@ Before design work the specification was reviewed against the requirements alone
      - minor
      - The run checks the SE pins of the clock gates as a third group of endpoints.
      - make scan-enable-timing
+   * - E1
+     - A spare flop or clock gate has its clock pin on a tie net, so it is a register without a clock. The clock check, which fails on any clock pin without a rising edge, would fail on all 387 of them, or a rule that skipped them by name could hide a real unclocked register.
+     - minor
+     - The clock check counts a pin apart only where the instance is a spare and its clock pin is driven by a tie cell, and prints that count. The sign-off's structure, constrained and equiv checks passed on the first layout with spares with no entry for them.
+     - make check-clock-trees, make check-clocks-fails (a tied flop that is not a spare fails)
+   * - E2
+     - The spare flops are scan flops. If the chain scripts took every scan flop, the 344 spares would join the chains with their inputs tied, and the chain lengths would no longer match the design's registers.
+     - minor
+     - Each spare's scan input is on the same tie net as its data input, and the chain scripts skip a scan flop whose SI shares the D net. make spare-cells checks that every free spare's clock, scan and enable pins stay on the tie net.
+     - make chains, make spare-cells
+   * - E3
+     - A metal-only change routes its nets again, and the router may also move neighbouring wires. If the frozen check only kept the cells, a change could alter any wire of the release unseen.
+     - serious
+     - The ECO configuration keeps the base layers and every routing layer as released, except the nets that the stage's report lists as changed, which the configuration names under except with a reason. The stage itself fails if any instance is added, moved, removed or resized, and reports every other net whose wires changed, which the frozen check then fails.
+     - make signoff-eco on the trial, make metal-eco-fails
+   * - E4
+     - The spare stage moves cells around every cluster, and the clock trees came out differently: the core tree about 12 ps later and the AXI tree 7 ps earlier at FF, and the hold buffers on the paths from the AXI registers into the core rose from 179 to 792.
+     - minor
+     - The tree step moves each root clock mux to the centre of the clock pins that it reaches before the tree is built, which also removes a detour of 113 ps at SS in the core clock's insertion. The AXI-to-core paths then lose about 27 ps of setup and meet at +25.7 ps at SS.
+     - runs/18-spare-cells; the sign-off's slack check on the 1.2 layout
