@@ -291,6 +291,7 @@ The chip should note the following when it reads them:
 - The resets and the scan ports are bounded by set_max_delay without clock latency, which no Liberty check can hold. The chip takes those bounds from the SDC view of each mode.
 - Instance names of the PE level contain a '/', so the SPEF files declare '|' as their divider. An OpenROAD or OpenSTA session that reads them must set the same divider first.
 - The SRAM macros have a typical-only Liberty, so every arc of our views that passes through a macro is an estimate.
+- In the scan_shift and scan_capture SDC views, scan_en and test_mode are held at 1 on the loads of their buffer trees, not at the ports, and the test enables of the clock gates are left free. OpenSTA passes no rising edge through an ICG cell whose test enable is a constant 1, so holding the ports, as our mode SDCs for sign-off do, would leave the registers behind the gates unclocked in scan_shift (15,257 on the layout of release 1.1) and the 19 macro clock pins in scan_capture. A free test enable keeps each gate open in the analysis, as the constant does in the circuit. The two ports then carry the test inputs' budget of 40% of the test period, and test_mode is bounded to one test period into the functional clocks. Read back in OpenSTA with the kit's Liberty, the views leave no clock pin unclocked in any mode or corner.
 
 ``make view-checks`` reads the LEF and each Liberty through a wrapper that instantiates the block, and the netlist with the SPEF and SDC views, and compares both with the block's own timing (*Hand-off views and timing reports for every mode*).
 
