@@ -314,3 +314,47 @@ One row for each run that decided something. Slack is the flow's own report (set
      - 15,765 um2 (sign-off)
      - 98,996
      - 17-release-1.1
+   * - spare cells, first layout
+     - 19a9a95
+     - final, sign-off probe of six checks
+     - +16.1 ps
+     - 0
+     - +10.0 ps
+     -
+     - 0
+     - 16,303 um2 with taps
+     - 101,822
+     - 18-spare-cells
+   * - clock roots moved, layout of release 1.2
+     - 8a48319
+     - final
+     - +16.4 ps
+     - 0
+     - +10.1 ps
+     -
+     - 0
+     - 16,417 um2 with taps
+     - 101,442
+     - 18-spare-cells
+   * - metal-only ECO trial on the 1.2 layout
+     - f2376c2
+     - sign-off --only frozen,rtl,slack,routing
+     - +25.8 ps (sign-off)
+     - 0
+     - +9.87 ps (sign-off)
+     -
+     - 0
+     - 16,186 um2 (sign-off)
+     - 101,442
+     - 20-metal-eco-trial
+   * - layout of release 1.2, recording run, SIGNOFF PASS
+     - 8a48319
+     - sign-off --record
+     - +25.7 ps (sign-off)
+     - 0
+     - +9.87 ps (sign-off)
+     -
+     - 0
+     - 16,186 um2 (sign-off)
+     - 101,442
+     - 21-release-1.2

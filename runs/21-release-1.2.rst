@@ -1,0 +1,64 @@
+Release 1.2: spare cells and metal-only changes
+===============================================
+
+Release 1.2 adds the spare cells (runs/18-spare-cells) and the metal-only ECO stage (runs/20-metal-eco-trial) to the layout of 1.1, moves the clock roots, and holds the test modes in the project's own timer sessions (runs/19-timer-holds). The RTL, the synthesized netlist (90,676 cells) and the testbench are those of 1.1.
+
+Recording run
+-------------
+
+``signoff run signoff/kiewa_trg.toml -j 12 --record`` on the layout of commit 8a48319 (final DEF SHA-256 2de63f1c...), 83 min beside the ECO trial's sign-off and the scan checks::
+
+    SIGNOFF PASS kiewa_trg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_classify_cycles=15391 bench_thru_latency_cycles=3 bench_trigger_latency_cycles=8 bench_mbist_cycles=5180
+      synth_cells=90676 die_area_um2=52824 cell_area_um2=16186 power_mw=87.434 setup_slack_ns=0.025737 hold_slack_ns=0.00987
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - setup WNS, SS
+     - +36.3 ps
+     - +25.7 ps (func, scan_capture, mbist)
+   * - hold WNS, FF
+     - +10.0 ps
+     - +9.87 ps (every mode)
+   * - power on the workload
+     - 86.6 mW
+     - 87.4 mW (internal 59.7, switching 25.0, leakage 2.73)
+   * - static drop, VDD and VSS
+     - 1.09%, 1.17%
+     - 1.17%, 1.19%
+   * - placed cells, cell area
+     - 98,996, 15,765 um2
+     - 101,442, 16,186 um2 (2,150 spares, 319.7 um2)
+   * - coverage, lines and branches
+     - 99.1%, 96.5%
+     - 99.1%, 96.5%
+   * - mutants
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - worst clock slew, TT
+     -
+     - 31.8 ps
+
+The six setup paths under +36.3 ps cross between axi_clk and core_clk registers, and the hold paths at +9.87 ps lie inside the PE rows and the AXI staging words (runs/18-spare-cells). The same two survivors as in 1.1 stand in the mutants check. The PE gate's survivor fails ``make check-gates`` on the RTL (the gated clock of ``u_pe_array.g_row[7].g_column[11].u_pe.u_active_gate`` rises at 19,635 ps with its enable low), which binds a watch into every clock gate and runs the bench's 12 runs in 37 s with the simulator's Verilator-compatible build. The sign-off's bench may not reach inside the design, so that check stays the project's own.
+
+Own checks on the layout
+------------------------
+
+- Clock trees with the recording run's parasitics, func: core_clk skew 75.0 ps at SS (open, 71.4 ps allowed), 56.5 ps at TT, 47.1 ps at FF; the derate makes 27.3 ps of it at SS. 0 unclocked clock pins and 387 spare clock pins tied at every corner; worst tree slew 41.1 ps at SS.
+- Scan: 16 chains of 1,312 flops (no spare flop), 9 lockup latches, 42,265 shift checks and 0 errors; control outputs pass on the RTL and the netlist; scan-enable timing passes, clock-mux selects hold +40.7 ps at FF.
+- Equivalence of the final netlist with the RTL passes with the spares in it; the cone proofs prove 672, 1,536 and 335 register bits; ``make random-points`` finds 1,725 of the sign-off's 1,754 compare points on random simulation among the proved bits, and the 29 left are the pre-trigger window energies.
+
+VIEW_CHECKS
+
+POWER_BREAKDOWN
+
+MODE_IR
+
+Release run
+-----------
+
+RELEASE_RUN
