@@ -21,6 +21,7 @@ MUX_LIKE = re.compile(r"^(AO|OA|MUX)")
 CLOCK_GATE = re.compile(r"^ICG")
 MACRO = re.compile(r"^fakeram_")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SPARE_NAMES = re.compile(r"^spare_c\d+_")  # open outputs until a metal change wires them
 
 # UNITS
 # Named cells take the unit of their hierarchy. The PE keeps its own level, so its cells are named too.
@@ -42,6 +43,7 @@ UNITS = [
     ("AXI registers", r"u_axi_regs\."),
     ("TAP, MBIST and scan", r"(u_jtag_tap\.|u_mbist_controller\.|scan_lockup_\d+_\d+$|scan_out_buffer_\d+$)"),
     ("reset synchronizers", r"u_\w+_reset_sync\."),
+    ("spare cells", r"spare_c\d+_"),
 ]
 UNITS = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
 
@@ -141,7 +143,7 @@ class Netlist:
         self.loads = defaultdict(list)
         for name, (cell, pins) in instances.items():
             outputs = [pin for pin in pins if BIT.sub("", pin) in OUTPUT_PINS]
-            if not outputs and not PHYSICAL.match(cell):
+            if not outputs and not PHYSICAL.match(cell) and not SPARE_NAMES.match(name):
                 fail(f"cell {name} ({cell}) has no output pin that the script knows")
             for pin, net in pins.items():
                 if BIT.sub("", pin) in OUTPUT_PINS:
