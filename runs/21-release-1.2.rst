@@ -52,13 +52,28 @@ Own checks on the layout
 - Scan: 16 chains of 1,312 flops (no spare flop), 9 lockup latches, 42,265 shift checks and 0 errors; control outputs pass on the RTL and the netlist; scan-enable timing passes, clock-mux selects hold +40.7 ps at FF.
 - Equivalence of the final netlist with the RTL passes with the spares in it; the cone proofs prove 672, 1,536 and 335 register bits; ``make random-points`` finds 1,725 of the sign-off's 1,754 compare points on random simulation among the proved bits, and the 29 left are the pre-trigger window energies.
 
-VIEW_CHECKS
+Views
+-----
 
-POWER_BREAKDOWN
+``make views`` and ``make view-checks`` on the layout, with the recording run's timing: the LEF and Liberty through a wrapper agree with the block's own port timing within 0.49 ps at TT, and the netlist with the SPEF and SDC views reads every mode's worst setup and hold within 0.5 ps of the sign-off, with 0 unclocked clock pins and 387 spare clock pins tied in all 12 mode and corner runs. tdo in scan_shift reads +747.29 ps at SS against the sign-off's +749.74 ps (2.45 ps apart, open) and +880.82 ps at FF against +880.93 ps, so the FF item of 1.1 closed and its row went. The chain description and the integration notes' tables were written again from this layout.
 
-MODE_IR
+Power
+-----
+
+``make power-breakdown`` on the layout: 87.43 mW on the workload's classification window (at most 88) and 35.37 mW on the recording-idle window of the same run, 35,050 to 35,570 ns (at most 36); 1.1 read 86.60 and 34.93 mW. While recording, the classifier draws 1.61 mW, the clock tree 7.54 mW and the macros 8.21 mW. The spare cells draw no power that shows at three decimals of a milliwatt.
+
+Drop of every mode
+------------------
+
+``make mode-ir`` on the 1.2 layout, with the recording run's TT parasitics and func power, had measured func and mbist and was running the test modes when this record was written.
 
 Release run
 -----------
 
-RELEASE_RUN
+``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release`` on a clean clone of commit 4333171 beside the lock folder, with an empty build folder, 03:05 to 05:08 (2 h 3 min, beside the power breakdown and the drop runs of this record):
+
+- The flow rebuilt the layout from the RTL, and its final DEF has the same SHA-256 as the recording run's (2de63f1c...).
+- ``signoff run --release``: ``SIGNOFF PASS kiewa_trg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, the lock (2 of 2) and the comparison with runs/signoff.csv (24 of 24) included.
+- Every own check of ``make signoff`` passed, with three items open as listed in signoff/pending: core_clk skew 75.0 ps at SS in func, scan_capture and mbist, start utilization 59.65%, and tdo's view timing 2.45 ps from the sign-off at SS in scan_shift. Among them: spare cells (1.98%, every control register within 20.1 um), the clock-gate watch (12 of 12 runs, 248 gates, 0 pulses), 0 unclocked clock pins in all 12 mode and corner runs of the clock check, views and their read-back, mode reports, chains and scan shift (42,265 checks, 0 errors), control outputs, scan-enable timing, equivalence, the cone proofs (672, 1,536 and 335 bits) and the random points (1,725 of 1,754 covered) with their bad inputs. The command exited 0.
+
+The CI trial, ``bash .ci/run`` with an empty HOME on a clean clone of commit 0543555 (later commits change documents, records, signoff/pending and the power breakdown script), passed in 2,324 s.
