@@ -250,7 +250,7 @@ Capture is at speed on the functional clocks. With scan_en 0 the muxes give the 
 
 The test domain captures on tck. Paths between tck and the other two clocks are bounded only to one period of the receiving clock, with no hold check, so a tck capture edge must stand at least one test period (10 ns) away from every core_clk and axi_aclk capture edge. In test mode the macros' clock gates are held open, so every macro sees every edge of the core tree.
 
-At-speed capture patterns should use a low-power fill, so that at most about 20% of the scan flops change at a capture edge. With a random fill about 37% change, and with the macros' typical-only Liberty power the static drop of a capture on the layout of release 1.1 reached 2.04% on VDD and 2.28% on VSS, under the specification's 2.4% but with little margin (*Release 1.1: clock gating and the array in its tiles*). On release 1.0 it was 2.49% and 2.68%, and 1.90% and 2.08% at the low-power fill (*Power and static drop in every mode*). The condition rests on the macro model, and can be dropped or tightened once the macros have a characterized view.
+At-speed capture patterns should use a low-power fill, so that at most about 20% of the scan flops change at a capture edge. With a random fill about 37% change, and with the macros' typical-only Liberty power the static drop of a capture on the layout of release 1.2 reaches 2.26% on VDD and 2.58% on VSS, over the specification's 2.4% on VSS (*Release 1.2: spare cells and metal-only changes*; 2.04% and 2.28% on release 1.1), so the low-power fill is a condition of at-speed capture on this block. On release 1.0 it was 2.49% and 2.68%, and 1.90% and 2.08% at the low-power fill (*Power and static drop in every mode*). The condition rests on the macro model, and can be dropped or tightened once the macros have a characterized view.
 
 MBIST
 -----

@@ -65,7 +65,41 @@ Power
 Drop of every mode
 ------------------
 
-``make mode-ir`` on the 1.2 layout, with the recording run's TT parasitics and func power, had measured func and mbist and was running the test modes when this record was written.
+``make mode-ir`` on the 1.2 layout at TT, with the recording run's parasitics and func power, the shift dump bounded to its window (2.3 GB) and the capture at the busiest of six random patterns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - power
+     - drop VDD
+     - drop VSS
+   * - func (workload)
+     - 87.4 mW
+     - 1.10%
+     - 1.12%
+   * - mbist (macro estimates)
+     - 61.4 mW
+     - 1.45%
+     - 1.46%
+   * - scan_shift
+     - 18.4 mW
+     - 0.18%
+     - 0.20%
+   * - scan_capture, random fill, Liberty
+     - 196 mW
+     - 2.26%
+     - 2.58% (over 2.4%)
+   * - scan_capture, macro estimates
+     - 149 mW
+     - 1.89%
+     - 2.02%
+   * - scan_capture, sign-off sheet resistances
+     -
+     - not finished
+     - not finished
+
+The capture with a random fill is over the 2.4% on VSS (1.1 read 2.04% and 2.28%), so its row is open again in signoff/pending with the low-power fill condition of the integration notes. The run with the sign-off analysis's sheet and cut resistances was still running when the session ended and has no figure.
 
 Release run
 -----------
