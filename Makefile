@@ -15,8 +15,9 @@ SHELL := /bin/bash
 # SOURCES
 # rtl/files.f gives the order where it exists, else packages go first.
 RTL_LIST       ?= $(wildcard rtl/files.f)
-RTL_FILES      ?= $(if $(RTL_LIST),$(shell sed -e 's/\#.*//' $(RTL_LIST)), \
+SOURCE_FILES    = $(if $(RTL_LIST),$(shell sed -e 's/\#.*//' $(RTL_LIST)), \
                     $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_FILES      ?= $(SOURCE_FILES)
 SYNTH_SDC      ?= constraints/func.sdc
 SDC_FILE       ?= constraints/flow.sdc
 SDC_HELPER_DIR ?= /opt/signoff
@@ -45,6 +46,13 @@ MACRO_LIB_FILES = $(MACROS:%=$(LIB_DIR)/%.lib)
 # Synthesis also keeps off the scan flops themselves, which come in after the floorplan.
 DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 SYNTH_DONT_USE  = $(DONT_USE_CELLS) SDF*
+
+# A metal-only change of the released layout (make CHANGE=NAME) has a results folder of its
+# own, with the patched RTL and the change list applied to the base layout.
+CHANGE ?=
+ifneq ($(CHANGE),)
+include mk/change.mk
+endif
 
 export FLOW_HOME DESIGN_NAME PLATFORM_DIR NUM_CORES RESULTS_DIR REPORTS_DIR RTL_FILES SYNTH_SDC SDC_FILE \
        SDC_HELPER_DIR TECH_LEF SC_LEFS LIB_FILES FAST_LIB_FILES MACRO_LEFS MACRO_LIB_FILES DONT_USE_CELLS
@@ -129,6 +137,8 @@ synth: $(RESULTS_DIR)/synth.v
 $(RESULTS_DIR)/synth.v: $(INPUTS_DIR)/1_synth
 	$(call run_stage,1_synth,SYNTH_NETLIST=$@ LIB_FILES="$(SYNTH_LIB_FILES)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(run_synth))
 
+# The layout stages make the base layout; a change takes its final layout from the change list.
+ifeq ($(CHANGE),)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 $(RESULTS_DIR)/2_floorplan.odb: $(INPUTS_DIR)/2_floorplan
 	$(call run_stage,2_floorplan,$(run_layout) flow/floorplan.tcl)
@@ -175,6 +185,8 @@ eco final: $(RESULTS_DIR)/final.odb $(REPORTS_DIR)/final.png
 $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(INPUTS_DIR)/6_final
 	$(call run_stage,6_final,ECO_ROUND=final ECO_SDC=$(SDC_FILE) ECO_INPUT=$(RESULTS_DIR)/6_eco_mbist.odb \
 	  ECO_INPUT_DRC=$(REPORTS_DIR)/6_eco_mbist_drc.rpt ECO_OUTPUT=$(RESULTS_DIR)/final.odb $(run_layout) flow/eco.tcl)
+
+endif
 
 $(REPORTS_DIR)/final.png: $(INPUTS_DIR)/6_picture
 	$(call run_stage,6_picture,$(call draw_picture,$(RESULTS_DIR)/final.def,$@))
