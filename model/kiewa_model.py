@@ -198,6 +198,7 @@ class Candidate:
     pol: int
     count: int
     outcome: int = TAKEN
+    forced: bool = False
 
 
 @dataclass
@@ -290,14 +291,15 @@ class Recorder:
         else:
             self.counter["reject"] += 1
 
-    def take_or_drop(self, cycle, pol):
-        pair = self.pairs - 1
-        k = pair // 2
+    # before is the number of pairs taken ahead of the candidate's cycle, so the candidate
+    # word is the word of that cycle's pair, or without one the word that the next pair enters.
+    def take_or_drop(self, cycle, pol, before, forced=False):
+        k = before // 2
         if k < len(self.positions):
             position, count = self.positions[k], self.counts[k]
         else:
             position, count = self.next_place()
-        candidate = Candidate(cycle, pair, k, pol, count)
+        candidate = Candidate(cycle, before, k, pol, count, forced=forced)
         self.candidates.append(candidate)
         self.counter["cand"] += 1
         if not self.config.enable:
@@ -319,8 +321,12 @@ class Recorder:
                 window.freeze_cycle = cycle
                 self.freeze(window)
 
-    def step(self, cycle, valid, data):
+    # A forced candidate joins the coincidence stage with the pair of its cycle. It is the
+    # coincidence candidate of that cycle if there is one, and else a candidate of its own with
+    # trig_pol 0.
+    def step(self, cycle, valid, data, forced=False):
         self.release_due(cycle)
+        before = self.pairs
         pairs = unpack_adc(data) if valid else None
         if valid:
             if self.pairs % 2 == 0:
@@ -331,16 +337,19 @@ class Recorder:
             self.pairs += 1
         pol = self.pretrigger.step(cycle, pairs)
         if pol is not None:
-            self.take_or_drop(cycle, pol)
+            self.take_or_drop(cycle, pol, before)
+        elif forced:
+            self.take_or_drop(cycle, 0, before, forced=True)
 
-    def run(self, stream):
+    def run(self, stream, forced=()):
+        forced = set(forced)
         for cycle, (valid, data) in enumerate(stream):
-            self.step(cycle, valid, data)
+            self.step(cycle, valid, data, cycle in forced)
         return self
 
 
-def run_stream(stream, config, weights=None, releases=()):
-    return Recorder(config, weights, releases).run(stream)
+def run_stream(stream, config, weights=None, releases=(), forced=()):
+    return Recorder(config, weights, releases).run(stream, forced)
 
 
 # WINDOW TO INT8

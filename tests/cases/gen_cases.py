@@ -21,6 +21,8 @@ import kiewa_model as km  # noqa: E402
 #                       outcome 0 taken, 1 busy, 2 stale, 3 not enabled
 #   <case>_readout.hex  193 beats of ro_data, beat 0 first, or no data line without readout
 #   <case>_summary.hex  32-bit fields, see SUMMARY_FIELDS
+#   <case>_force.hex    stream indices of forced candidates, for the cases that have them; a
+#                       forced candidate joins the coincidence stage with the pair of its index
 
 SUMMARY_FIELDS = [
     "prog_lines", "weight_words", "stream_lines", "trig_lines", "readout_beats",
@@ -129,11 +131,51 @@ def all_cases():
             small_case(), small_case("small_reject", threshold="score"), *refused_cases()]
 
 
+# FORCED CANDIDATES
+# The bench writes CTRL so that each forced candidate meets the coincidence stage at its index.
+# Those writes land on rising edges of axi_aclk, so the indices of one case share their parity,
+# and two writes are either back to back (4 cycles apart) or at least 8 cycles apart.
+PULSE_CANDIDATE = 202
+
+
+def forced_case(name, seed, forced, signal=None, gaps=(), cycles=512, threshold="score_minus_one"):
+    weights = km.random_weights(SMALL_SEED, 5)
+    config = km.Config(enable=True, in_shift=3, pt_pairs=4, coinc_count=2, coinc_window=6, pt_pre=16,
+                       pt_thresh=(WORKLOAD_THRESH,) * 3, num_layers=2,
+                       layers=[replace(layer) for layer in SMALL_LAYERS])
+    stream = build_stream(cycles, seed, signal or (lambda p, n: 0), gaps=gaps)
+    return dict(name=name, config=config, weights=weights, words=5, stream=stream, threshold=threshold,
+                forced=list(forced))
+
+
+def force_cases():
+    pulse = pulse_signal([400])
+    return [
+        forced_case("force", 0xF0C0, [100]),
+        forced_case("force_reject", 0xF0C1, [100], threshold="score"),
+        forced_case("force_before", 0xF0C2, [PULSE_CANDIDATE - 1], pulse),
+        forced_case("force_same", 0xF0C2, [PULSE_CANDIDATE], pulse),
+        forced_case("force_after", 0xF0C2, [PULSE_CANDIDATE + 1], pulse),
+        forced_case("force_twice", 0xF0C3, [100, 104]),
+        forced_case("force_gap", 0xF0C4, [220], gaps=range(200, 260), cycles=600),
+    ]
+
+
+def check_forced(case):
+    forced = case.get("forced", [])
+    for first, second in zip(forced, forced[1:]):
+        gap = second - first
+        if gap % 2 or not (gap == 4 or gap >= 8):
+            raise km.ModelError("%s: forced indices %d and %d cannot both be written" % (case["name"], first,
+                                                                                       second))
+
+
 # EXPECTED RESULTS
 
 def evaluate(case):
     config = case["config"]
-    record = km.run_stream(case["stream"], config, case["weights"])
+    forced = case.get("forced", ())
+    record = km.run_stream(case["stream"], config, case["weights"], forced=forced)
     if len(record.windows) != 1:
         raise km.ModelError("%s: %d windows taken, expected one" % (case["name"], len(record.windows)))
     window = record.windows[0]
@@ -143,7 +185,7 @@ def evaluate(case):
     if rule and window.result.score is not None:
         offset = 1 if rule == "score_minus_one" else 0
         config.score_thresh = (window.result.score - offset) & 0xFFFFFF
-        record = km.run_stream(case["stream"], config, case["weights"])
+        record = km.run_stream(case["stream"], config, case["weights"], forced=forced)
     return record
 
 
@@ -211,6 +253,9 @@ def write_case(case, record, directory):
     write_hex(prefix + "_trig.hex", 40, trig, "%s candidates {taking edge, outcome, trig_pol}" % name)
     write_hex(prefix + "_readout.hex", 128, window.beats or [], "%s readout beats" % name)
     write_hex(prefix + "_summary.hex", 32, fields, "%s summary: %s" % (name, " ".join(SUMMARY_FIELDS)))
+    if case.get("forced"):
+        check_forced(case)
+        write_hex(prefix + "_force.hex", 32, case["forced"], "%s forced candidates {stream index}" % name)
     return values
 
 
@@ -246,7 +291,7 @@ def main():
         calibrate(workload_case())
         calibrate(small_case())
         return
-    for case in all_cases():
+    for case in all_cases() + force_cases():
         record = evaluate(case)
         values = write_case(case, record, HERE)
         print("%-14s score %9d accept %d desc_error %d candidates %d taken %d busy %d stale %d beats %d" % (
