@@ -14,9 +14,25 @@
 #   disconnect INSTANCE/PIN from NET    the same, and fails unless the pin is on NET
 #   connect INSTANCE/PIN NET            puts the pin on NET (a NAME from above or a net of the
 #                                       database); a spare's input leaves its tie net by itself,
-#                                       any other connected pin must be disconnected first
+#                                       any other connected pin must be disconnected first, and a
+#                                       clock pin takes 'clock' instead
+#   clock INSTANCE/PIN NET              joins the clock pin of a used spare (CLK of a flop or an
+#                                       ICG) to NET, a leaf net of a clock tree: driven by a tree
+#                                       buffer (clkbuf_*) and on the clock pin of a register already
+#   scan INSTANCE after ELEMENT         stitches the used spare scan flop INSTANCE into the chain
+#                                       after ELEMENT, a scan flop (chain output QN) or a lockup
+#                                       latch (scan_lockup_*, chain output Q). The chain runs from
+#                                       that output through any buffers to one chain load (SI of a
+#                                       scan flop, D of a lockup latch or a scan_out port);
+#                                       INSTANCE/SI takes the net that the load is on, and the load
+#                                       moves to INSTANCE/QN (a scan_out port keeps its net, which
+#                                       QN takes over).
+#   rename INSTANCE NEWNAME             gives a used spare the name of its RTL register; later
+#                                       lines may use either name
 # Statements run in order. A spare is free while every input is on a spare tie net
-# (spare_<cluster>_low) and no output is connected.
+# (spare_<cluster>_low) and no output is connected. After the edits every used spare flop must
+# have D, SI and CLK off the tie nets and SE on the scan-enable tree, that is on a net that
+# reaches the SE pin of a scan flop of the design.
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 
@@ -62,6 +78,18 @@ foreach line [split [read $file] \n] {
     connect {
       set valid [expr {$count == 3}]
       set form "connect INSTANCE/PIN NET"
+    }
+    clock {
+      set valid [expr {$count == 3}]
+      set form "clock INSTANCE/PIN NET"
+    }
+    scan {
+      set valid [expr {$count == 4 && [lindex $words 2] eq "after"}]
+      set form "scan INSTANCE after ELEMENT"
+    }
+    rename {
+      set valid [expr {$count == 3}]
+      set form "rename INSTANCE NEWNAME"
     }
     default {
       eco_fail "$where: unknown statement '[lindex $words 0]'"
@@ -177,11 +205,16 @@ proc center {inst} {
 set cells {}
 set nets {}
 set used {}
+set spare_of {}
+set former_names {}
 
 proc find_instance {name} {
-  global cells block
+  global cells former_names block
   if {[dict exists $cells $name]} {
     return [dict get $cells $name]
+  }
+  if {[dict exists $former_names $name]} {
+    return [dict get $former_names $name]
   }
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
     set inst [$block findInst $candidate]
@@ -256,6 +289,150 @@ proc net_drivers {net} {
   return $drivers
 }
 
+# CELL ROLES
+proc is_clock_pin {iterm} {
+  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+
+proc is_scan_flop {inst} {
+  set master [$inst getMaster]
+  foreach pin {SI SE QN} {
+    if {[$master findMTerm $pin] eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc is_lockup_latch {inst} {
+  set master [$inst getMaster]
+  return [expr {[string match scan_lockup_* [$inst getName]] && [$master findMTerm D] ne "NULL" &&
+    [$master findMTerm Q] ne "NULL"}]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)[0-9x]} [[$inst getMaster] getName]]
+}
+
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Chain loads of a net, through the hold, slew and port buffers between two chain elements.
+# Returns the loads (pin ITERM or port BTERM) and the buffers passed. Functional loads on the
+# way are passed by.
+proc chain_loads {net} {
+  set loads {}
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "SI" && [is_scan_flop $inst]) || ($pin eq "D" && [is_lockup_latch $inst])} {
+        lappend loads [list pin $iterm]
+      } elseif {[is_buffer $inst]} {
+        lappend buffers [$inst getName]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend loads [list port $bterm]
+      }
+    }
+  }
+  return [list $loads $buffers]
+}
+
+proc load_name {load} {
+  lassign $load kind object
+  return [expr {$kind eq "pin" ? [pin_name $object] : "port [$object getName]"}]
+}
+
+# The root of a clock net: drivers are followed up through buffers, inverters and clock
+# gates to the clock mux output or the port. Returns the root and the gates passed.
+proc clock_root {net} {
+  set gates {}
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      return [list [expr {[llength $ports] ? "port [lindex $ports 0]" : "undriven net [$net getName]"}] $gates]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_buffer $inst] || [string match INV* $master]} {
+      set input [signal_input $inst]
+    } elseif {[string match ICG* $master]} {
+      lappend gates [$inst getName]
+      set input [$inst findITerm CLK]
+    } else {
+      break
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list "[pin_name $driver] (net [$net getName])" $gates]
+}
+
+# A used spare, by the name of its 'use' line or by its database name, old or new
+proc used_spare {where name} {
+  global spare_of
+  set inst [find_instance $name]
+  if {$inst eq "NULL"} {
+    eco_fail "$where: no instance $name"
+  }
+  if {![dict exists $spare_of $inst]} {
+    eco_fail "$where: [$inst getName] is not a used spare (a 'use' line takes one)"
+  }
+  return $inst
+}
+
+proc escaped_name {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc cell_distance {first second} {
+  lassign [center $first] first_x first_y
+  lassign [center $second] second_x second_y
+  return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+}
+
+# A new chain net beside a stitched flop
+proc new_chain_net {where} {
+  global eco_name scan_stitches created block
+  set name eco_${eco_name}_scan_[expr {[llength $scan_stitches] + 1}]
+  if {[find_net $name] ne "NULL"} {
+    eco_fail "$where: net $name exists already"
+  }
+  lappend created $name
+  return [odb::dbNet_create $block $name]
+}
+
 # Spare gates and the tie nets are dont_touch in the release. The flag is lifted for the
 # edits and set again after them.
 set held {}
@@ -278,6 +455,9 @@ global_route -start_incremental
 set touched {}
 set created {}
 set opened {}
+set clock_joins {}
+set scan_stitches {}
+set renames {}
 foreach statement $statements {
   set words [lassign $statement where keyword]
   switch -- $keyword {
@@ -315,7 +495,8 @@ foreach statement $statements {
         eco_fail "$where: no free spare of type $type is left (free: [expr {$inventory eq "" ? "none" : $inventory}])"
       }
       dict set cells $name $best
-      dict set used [$best getName] [list $name $type [$anchor getName] $best_distance]
+      dict set used [$best getName] [list $name $type [$anchor getName] $best_distance $best]
+      dict set spare_of $best [$best getName]
     }
     net {
       lassign $words name - pin
@@ -354,12 +535,15 @@ foreach statement $statements {
       lift_dont_touch [$iterm getInst] $net
       $iterm disconnect
       if {[$iterm isInputSignal]} {
-        dict set opened [pin_name $iterm] $iterm
+        dict set opened $iterm 1
       }
     }
     connect {
       lassign $words pin net_name
       set iterm [find_pin $where $pin]
+      if {[is_clock_pin $iterm]} {
+        eco_fail "$where: [pin_name $iterm] is a clock pin; join it to a leaf net of its clock tree with 'clock'"
+      }
       set net [find_net $net_name]
       if {$net eq "NULL"} {
         eco_fail "$where: no net $net_name (a new one needs 'net $net_name')"
@@ -382,7 +566,152 @@ foreach statement $statements {
       lift_dont_touch [$iterm getInst] $net
       $iterm connect $net
       dict set touched [$net getName] $net
-      dict unset opened [pin_name $iterm]
+      dict unset opened $iterm
+    }
+    clock {
+      lassign $words pin net_name
+      set iterm [find_pin $where $pin]
+      set inst [$iterm getInst]
+      if {![dict exists $spare_of $inst]} {
+        eco_fail "$where: [$inst getName] is not a used spare (a 'use' line takes one)"
+      }
+      if {![is_clock_pin $iterm] || ![$iterm isInputSignal]} {
+        eco_fail "$where: [pin_name $iterm] is not a clock input"
+      }
+      set current [$iterm getNet]
+      if {$current ne "NULL" && ![is_tie_net $current]} {
+        eco_fail "$where: [pin_name $iterm] is on net [$current getName] already"
+      }
+      set net [find_net $net_name]
+      if {$net eq "NULL"} {
+        eco_fail "$where: no net $net_name"
+      }
+
+      # Leaf of a clock tree
+      set label [expr {$net_name eq [$net getName] ? $net_name : "$net_name (net [$net getName])"}]
+      set drivers [net_drivers $net]
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        set source [expr {[llength $drivers] ? "driven by [join $drivers {, }]" : "driven by nothing"}]
+        eco_fail "$where: $label is not a leaf net of a clock tree: it is $source, not by a clock-tree buffer (clkbuf_*)"
+      }
+      set registers 0
+      foreach load [$net getITerms] {
+        if {[$load getIoType] eq "INPUT" && [is_clock_pin $load] && ![string match clkbuf_* [[$load getInst] getName]]} {
+          incr registers
+        }
+      }
+      if {$registers == 0} {
+        eco_fail "$where: $label is not a leaf net of a clock tree: it reaches the clock pin of no register"
+      }
+
+      if {$current ne "NULL"} {
+        dict set touched [$current getName] $current
+        lift_dont_touch $inst $current
+        $iterm disconnect
+      }
+      lift_dont_touch $inst $net
+      $iterm connect $net
+      dict set touched [$net getName] $net
+      dict unset opened $iterm
+      lassign [clock_root $net] root gates
+      lappend clock_joins [list $inst [[$iterm getMTerm] getName] [$net getName] [pin_name $driver] \
+        [cell_distance $inst [$driver getInst]] $registers $root $gates]
+    }
+    scan {
+      lassign $words name - element_name
+      set inst [used_spare $where $name]
+      if {![is_scan_flop $inst]} {
+        eco_fail "$where: [$inst getName] ([[$inst getMaster] getName]) is not a scan flop"
+      }
+      set scan_in [$inst findITerm SI]
+      if {![is_tie_net [$scan_in getNet]]} {
+        set current [expr {[$scan_in getNet] eq "NULL" ? "no net" : "net [[$scan_in getNet] getName]"}]
+        eco_fail "$where: [pin_name $scan_in] is on $current, not free on a tie net"
+      }
+      set element [find_instance $element_name]
+      if {$element eq "NULL"} {
+        eco_fail "$where: no instance $element_name"
+      }
+      if {[is_scan_flop $element]} {
+        set chain_pin QN
+      } elseif {[is_lockup_latch $element]} {
+        set chain_pin Q
+      } else {
+        eco_fail "$where: [$element getName] ([[$element getMaster] getName]) is neither a scan flop nor a lockup latch (scan_lockup_*), so it has no chain load"
+      }
+      set chain_net [[$element findITerm $chain_pin] getNet]
+      if {$chain_net eq "NULL"} {
+        eco_fail "$where: [$element getName]/$chain_pin is on no net, so it has no chain load"
+      }
+      lassign [chain_loads $chain_net] loads buffers
+      if {[llength $loads] != 1} {
+        set found [expr {[llength $loads] ? [join [lmap load $loads {load_name $load}] {, }] : "no chain load"}]
+        eco_fail "$where: [$element getName]/$chain_pin (net [$chain_net getName]) needs exactly one chain load (SI of a scan flop, D of a lockup latch or a scan_out port), found $found"
+      }
+      lassign [lindex $loads 0] kind load
+      set load_net [$load getNet]
+      set scan_out [$inst findITerm QN]
+      set out_net [$scan_out getNet]
+      if {$kind eq "port" && $out_net ne "NULL"} {
+        eco_fail "$where: [pin_name $scan_out] is on net [$out_net getName] already, and the flop before [load_name [lindex $loads 0]] must drive the port's own net; stitch it first and reach QN with 'net NAME of [pin_name $scan_out]'"
+      }
+
+      set tie [$scan_in getNet]
+      dict set touched [$tie getName] $tie
+      lift_dont_touch $inst $tie $load_net
+      $scan_in disconnect
+      if {$kind eq "port"} {
+        # The port keeps its net, which QN takes over, and the pins on it move to a new net
+        # before the flop.
+        set in_net [new_chain_net $where]
+        foreach iterm [$load_net getITerms] {
+          lift_dont_touch [$iterm getInst]
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+        $scan_in connect $in_net
+        $scan_out connect $load_net
+        set out_net $load_net
+      } else {
+        if {$out_net eq "NULL"} {
+          set out_net [new_chain_net $where]
+          $scan_out connect $out_net
+        }
+        $scan_in connect $load_net
+        lift_dont_touch [$load getInst] $out_net
+        $load disconnect
+        $load connect $out_net
+        set in_net $load_net
+      }
+      foreach net [list $in_net $out_net] {
+        dict set touched [$net getName] $net
+      }
+      lappend scan_stitches [list $inst "[$element getName]/$chain_pin" $buffers [load_name [lindex $loads 0]] \
+        [$in_net getName] [$out_net getName]]
+    }
+    rename {
+      lassign $words name new_name
+      set inst [used_spare $where $name]
+      set stored [escaped_name $new_name]
+      if {[dict exists $cells $new_name] || [dict exists $nets $new_name]} {
+        eco_fail "$where: $new_name is a name of the change list already"
+      }
+      if {[find_instance $new_name] ne "NULL" || [$block findInst $stored] ne "NULL"} {
+        eco_fail "$where: $new_name is an instance of the design already"
+      }
+      set old_name [$inst getName]
+      lift_dont_touch $inst
+      if {![$inst rename $stored]} {
+        eco_fail "$where: [$inst getName] cannot take the name $new_name"
+      }
+      dict set former_names $old_name $inst
+      lappend renames [list [dict get $spare_of $inst] $old_name $stored]
     }
   }
 }
@@ -392,8 +721,8 @@ foreach object $held {
 }
 
 # CONNECTIVITY AFTER THE EDITS
-foreach {name iterm} $opened {
-  eco_fail "$eco_list: input $name is left on no net"
+foreach iterm [dict keys $opened] {
+  eco_fail "$eco_list: input [pin_name $iterm] is left on no net"
 }
 foreach {name net} $touched {
   set drivers [net_drivers $net]
@@ -408,14 +737,52 @@ foreach {name net} $touched {
   }
 }
 foreach {spare_name use} $used {
+  set inst [lindex $use 4]
   set driving 0
-  foreach iterm [[$block findInst $spare_name] getITerms] {
+  foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set driving 1
     }
   }
   if {!$driving} {
     eco_fail "$eco_list: spare $spare_name ([lindex $use 0]) is used, and its output is on no net"
+  }
+}
+
+# Used spare flops and clock gates
+# A scan flop's SE is on the scan-enable tree when a scan flop of the design shares its net.
+foreach {spare_name use} $used {
+  set inst [lindex $use 4]
+  set label "spare [$inst getName] ([lindex $use 0])"
+  set pins [expr {[is_scan_flop $inst] ? {D SI CLK} : {}}]
+  foreach iterm [$inst getITerms] {
+    if {[is_clock_pin $iterm] && [$iterm isInputSignal]} {
+      lappend pins [[$iterm getMTerm] getName]
+    }
+  }
+  foreach pin [lsort -unique $pins] {
+    if {[is_tie_net [[$inst findITerm $pin] getNet]]} {
+      eco_fail "$eco_list: $label has $pin on its tie net still"
+    }
+  }
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL" || [is_tie_net $enable]} {
+    eco_fail "$eco_list: $label has SE on its tie net still; connect it to the scan-enable net of a scan flop beside it"
+  }
+  set shared 0
+  foreach iterm [$enable getITerms] {
+    set other [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SE" && [is_scan_flop $other] && ![dict exists $spare_of $other] &&
+        ![string match spare_* [$other getName]]} {
+      set shared 1
+      break
+    }
+  }
+  if {!$shared} {
+    eco_fail "$eco_list: $label has SE on net [$enable getName], which is on the SE pin of no scan flop of the design"
   }
 }
 
@@ -434,7 +801,15 @@ detailed_route -output_drc $drc_report -verbose 1
 set violations [marker_count $drc_report]
 
 # CHECKS
+# A renamed spare is compared under its name of the release.
 set places_after [instance_places]
+foreach rename [lreverse $renames] {
+  lassign $rename - old_name new_name
+  if {[dict exists $places_after $new_name]} {
+    dict set places_after $old_name [dict get $places_after $new_name]
+    dict unset places_after $new_name
+  }
+}
 set added {}
 set removed {}
 set moved {}
@@ -485,12 +860,36 @@ lappend lines "free spares at start     [llength $free_spares]"
 lappend lines ""
 lappend lines "cells used               [dict size $used]"
 foreach {spare_name use} $used {
-  lassign $use name type anchor distance
-  set inst [$block findInst $spare_name]
+  lassign $use name type anchor distance inst
   lassign [$inst getLocation] x y
   lappend lines [format "  %-16s %-6s %-18s %-20s at (%.3f, %.3f) um, %.2f um from %s" $name $type \
     $spare_name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
     [expr {double($distance) / $dbu}] $anchor]
+}
+
+proc spare_label {inst} {
+  global used spare_of
+  return [lindex [dict get $used [dict get $spare_of $inst]] 0]
+}
+
+lappend lines "" "clock joins              [llength $clock_joins]"
+foreach join $clock_joins {
+  lassign $join inst pin net driver distance registers root gates
+  lappend lines [format "  %-16s %-40s %s, %d register clock pins" [spare_label $inst]/$pin $net $driver $registers]
+  lappend lines [format "  %-16s %-40s %.2f um from the spare, root %s%s" "" "" [expr {double($distance) / $dbu}] \
+    $root [expr {[llength $gates] ? ", through the clock gate [join $gates {, }]" : ""}]]
+}
+lappend lines "" "scan stitches            [llength $scan_stitches]"
+foreach stitch $scan_stitches {
+  lassign $stitch inst element buffers load in_net out_net
+  lappend lines [format "  %-16s after %s%s" [spare_label $inst] $element \
+    [expr {[llength $buffers] ? " through the buffers [join $buffers {, }]" : ""}]]
+  lappend lines [format "  %-16s SI on %s, QN on %s to %s" "" $in_net $out_net $load]
+}
+lappend lines "" "instances renamed        [llength $renames]"
+foreach rename $renames {
+  lassign $rename spare_name old_name new_name
+  lappend lines [format "  %-16s %-20s -> %s" [lindex [dict get $used $spare_name] 0] $old_name $new_name]
 }
 lappend lines ""
 lappend lines "nets changed             [dict size $touched]"
@@ -501,7 +900,9 @@ foreach name [lsort [dict keys $touched]] {
     [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] [join [net_drivers $net] {, }]]
 }
 lappend lines "nets rerouted            [expr {[dict size $touched] - [llength $unrouted]}]"
-lappend lines "frozen except            \[[join [lmap name [lsort [dict keys $touched]] {string cat ' $name '}] {, }]\]"
+# The router may shift a wire of a net beside a rerouted one; the frozen check must allow both.
+set excepted [lsort -unique [concat [dict keys $touched] $changed]]
+lappend lines "frozen except            \[[join [lmap name $excepted {string cat ' $name '}] {, }]\]"
 lappend lines "nets left unrouted       [llength $unrouted] [lrange $unrouted 0 9]"
 lappend lines "other nets with changed wires [llength $changed] [lrange $changed 0 19]"
 lappend lines "router violations        $violations"

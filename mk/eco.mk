@@ -50,8 +50,10 @@ signoff-eco: metal-eco
 	signoff run $(ECO_CONFIG) -D results=$(ECO_DIR) -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) \
 	  --out $(SIGNOFF_OUT)/eco_$(ECO_NAME)
 
-# Bad change lists: an instance that the design lacks, a type that no free spare has and a
-# pin that the cell lacks. Each must stop the stage before it writes a layout.
+# Bad change lists: an instance that the design lacks, a type that no free spare has, a pin
+# that the cell lacks, a clock pin on a data net or on the tree's root, a clock pin given
+# 'connect', a stitch after a flop in no chain and after a plain gate, a register renamed and a
+# spare flop with SE left tied. Each must stop the stage before it writes a layout.
 ECO_FAULT_RUN = ECO_NAME=fault ECO_INPUT=$(ECO_INPUT) ECO_DIR=build/eco/fault $(run_layout) flow/metal_eco.tcl
 metal-eco-fails: $(ECO_INPUT)
 	scripts/expect_failure.sh "metal_eco .*no instance u_axi_regs.cfg_no_such_register" \
@@ -60,5 +62,19 @@ metal-eco-fails: $(ECO_INPUT)
 	  env ECO_LIST=tests/cases/eco_no_spare.eco $(ECO_FAULT_RUN)
 	scripts/expect_failure.sh "metal_eco .*has no pin B" \
 	  env ECO_LIST=tests/cases/eco_missing_pin.eco $(ECO_FAULT_RUN)
+	scripts/expect_failure.sh "metal_eco .*is not a leaf net of a clock tree: it is driven by" \
+	  env ECO_LIST=tests/cases/eco_clock_data_net.eco $(ECO_FAULT_RUN)
+	scripts/expect_failure.sh "metal_eco .*clknet_0__018876_ is not a leaf net of a clock tree: it reaches the clock pin of no register" \
+	  env ECO_LIST=tests/cases/eco_clock_tree_root.eco $(ECO_FAULT_RUN)
+	scripts/expect_failure.sh "metal_eco .*/CLK is a clock pin; join it to a leaf net of its clock tree with 'clock'" \
+	  env ECO_LIST=tests/cases/eco_connect_clock.eco $(ECO_FAULT_RUN)
+	scripts/expect_failure.sh "metal_eco .*needs exactly one chain load .*, found no chain load" \
+	  env ECO_LIST=tests/cases/eco_scan_no_chain_load.eco $(ECO_FAULT_RUN)
+	scripts/expect_failure.sh "metal_eco .*_064012_ .* is neither a scan flop nor a lockup latch" \
+	  env ECO_LIST=tests/cases/eco_scan_after_gate.eco $(ECO_FAULT_RUN)
+	scripts/expect_failure.sh "metal_eco .*is not a used spare" \
+	  env ECO_LIST=tests/cases/eco_rename_register.eco $(ECO_FAULT_RUN)
+	scripts/expect_failure.sh "metal_eco .*has SE on its tie net still" \
+	  env ECO_LIST=tests/cases/eco_spare_enable_tied.eco $(ECO_FAULT_RUN)
 
 .PHONY: metal-eco signoff-eco metal-eco-fails
