@@ -9,7 +9,7 @@ CHANGE_SOURCE  = $(CHANGE_DIR)/source
 CHANGE_PATCH   = eco/$(CHANGE).patch
 CHANGE_LIST    = eco/$(CHANGE).eco
 BASE_HASH      = eco/$(CHANGE).base
-BENCH_FILES    = $(sort $(wildcard tb/*.sv))
+FROZEN_BENCH   = $(sort $(wildcard tb/*.sv))
 
 RESULTS_DIR    = $(CHANGE_DIR)
 RTL_FILES      = $(addprefix $(CHANGE_SOURCE)/,$(SOURCE_FILES))
@@ -17,6 +17,8 @@ SIGNOFF_CONFIG = signoff/kiewa_trg_$(CHANGE).toml
 SIGNOFF_OUT    = $(CHANGE_DIR)/signoff
 EQUIV_DIR      = $(CHANGE_DIR)/equiv
 PLACED_DEF     = $(BASE_DIR)/3_place.def
+FINAL_SUMMARY  = $(REPORTS_DIR)/eco_$(CHANGE)_summary.rpt
+GATE_DESIGN    = $(CHANGE_DIR)/design.json
 
 # PATCHED SOURCES
 # The copy is made afresh each time and only files whose content changed are replaced, so
@@ -24,7 +26,7 @@ PLACED_DEF     = $(BASE_DIR)/3_place.def
 change-source:
 	@rm -rf $(CHANGE_DIR)/source.new
 	@mkdir -p $(CHANGE_DIR)/source.new
-	@cp --parents $(SOURCE_FILES) $(BENCH_FILES) design.json $(CHANGE_DIR)/source.new/
+	@cp --parents $(SOURCE_FILES) $(FROZEN_BENCH) design.json $(CHANGE_DIR)/source.new/
 	@patch -s -p1 -d $(CHANGE_DIR)/source.new --no-backup-if-mismatch < $(CHANGE_PATCH)
 	@mkdir -p $(CHANGE_SOURCE)
 	@rsync -rc --delete $(CHANGE_DIR)/source.new/ $(CHANGE_SOURCE)/
@@ -32,12 +34,15 @@ change-source:
 	@python3 scripts/change_design.py $(CHANGE_SOURCE) $(CHANGE_DIR)/design.json
 
 $(INPUTS_DIR)/1_synth: change-source
+signoff-function signoff: change-source
+signoff: $(RESULTS_DIR)/synth.v
 
 # BASE LAYOUT
 # The base is made by the flow without the change, and its final DEF must match the
 # release's hash before any change is applied.
+# RTL_FILES is exported with the copy's paths, so the flow is given the frozen list again.
 base-layout:
-	$(MAKE) CHANGE= gds
+	$(MAKE) CHANGE= RTL_FILES='$(SOURCE_FILES)' gds
 	@sha256sum --quiet -c $(BASE_HASH) || { echo "FAIL base: $(BASE_DIR)/final.def is not the base in $(BASE_HASH)"; exit 1; }
 	@echo "base: $(BASE_DIR)/final.def matches $(BASE_HASH)"
 

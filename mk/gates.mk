@@ -5,7 +5,8 @@
 GATE_DIR     ?= $(RESULTS_DIR)/gates
 GATE_THREADS ?= 4
 GATE_WATCH    = tests/gates/gate_watch.sv
-BENCH_FILES   = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+GATE_DESIGN  ?= design.json
+BENCH_FILES   = $(shell python3 -c 'import json; print(*json.load(open("$(GATE_DESIGN)"))["bench"]["files"])')
 GATE_MODELS   = $(SIM_MACROS) $(SCAN_DIR)/cells.v
 GATE_BUILD    = $(bench_build) --binary --timing -j $(GATE_THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
@@ -20,7 +21,7 @@ endef
 $(eval $(call gate_bench,rtl,$(RTL_FILES)))
 
 check-gates: $(GATE_DIR)/rtl/obj/Vkiewa_trg_tb
-	python3 scripts/check_gates.py $< --logs $(GATE_DIR)/rtl/runs
+	python3 scripts/check_gates.py $< --design $(GATE_DESIGN) --logs $(GATE_DIR)/rtl/runs
 
 # Bad input: a copy of the RTL in which every PE's gate takes 1 as its test enable, so that the
 # PE banks are clocked while the classifier is idle. Nothing at the ports shows it.

@@ -9,11 +9,14 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 FLOW_GOAL      ?= gds
 PLACED_DEF     ?= $(RESULTS_DIR)/3_place.def
 FINAL_DEF      ?= $(RESULTS_DIR)/final.def
+FINAL_SUMMARY  ?= $(REPORTS_DIR)/6_final_summary.rpt
 OPENROAD_CHECK = openroad -no_init -no_splash -exit
 
 # CONTINUOUS INTEGRATION
 ci: test-model signoff-function check-gates
+	$(MAKE) CHANGE=force signoff-function FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) $(FLOW_GOAL)
+	$(MAKE) CHANGE=force change
 	$(MAKE) check-route signoff-early check-floorplan check-utilization check-slvt check-clocks check-bumps check-faults chains \
 	  array-spread spare-cells
 	$(MAKE) equivalence
@@ -54,7 +57,7 @@ check-slvt: $(FINAL_DEF)
 
 # The flow's last layout has no router violation and no negative slack that signoff/pending doesn't list.
 check-route: $(FINAL_DEF)
-	python3 scripts/check_route.py $(REPORTS_DIR)/6_final_summary.rpt
+	python3 scripts/check_route.py $(FINAL_SUMMARY)
 
 check-clocks: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) $(OPENROAD_CHECK) scripts/check_clocks.tcl
