@@ -11,7 +11,8 @@ POWER_SPEF     ?= $(SIGNOFF_OUT)/all/parasitics/TT.spef
 FUNC_POWER     ?= $(SIGNOFF_OUT)/all/power/instances.tsv
 POWER_LIBS      = $(call corner_libs,TT,$(LAYOUT_VT_LIST))
 POWER_VOLTS     = 0.7
-POWER_MODES     = func mbist scan_shift scan_capture scan_capture_estimates scan_capture_signoff_sheets
+POWER_MODES     = func mbist scan_shift scan_capture scan_capture_estimates scan_capture_signoff_sheets \
+                  scan_capture_lowpower scan_capture_lowpower_signoff_sheets
 
 # The specification's estimates for a macro at one access per cycle
 MACRO_ACCESS_MW = fakeram_256x64=1.2 fakeram_256x128=2.2
@@ -30,19 +31,40 @@ CAPTURE_DUMP_NS = 19
 CAPTURE_WINDOW  = --from-ns 19.9 --to-ns 21.328
 CAPTURE_SEEDS   = 1 2 3 4 5 6
 
+# Low-power fill: a random value at a share LOWPOWER_FILL of the chain positions and 0 at the others,
+# in the values that the flops store, and the same in the input words. At most LOWPOWER_CHANGE_PCT of
+# the scan flops may change at either edge of any pattern. On the 1.2 layout a share of 0.25 changes
+# at most 17.1% of them and 0.30 up to 19.9%, which leaves no room for a change of the layout's
+# patterns. An adjacent fill (the value of the position before at the others) changes up to 27% at
+# the launch edge even with 2% of the positions random, so it cannot meet the bound on this block.
+LOWPOWER_FILL       = 0.25
+LOWPOWER_CHANGE_PCT = 20
+
 # FEED POINTS
 $(POWER_DIR)/sources/VDD.loc $(POWER_DIR)/sources/VSS.loc &: signoff/kiewa_trg.bumps.toml scripts/power_sources.py \
     flow/settings.tcl
 	python3 scripts/power_sources.py signoff/kiewa_trg.bumps.toml $(POWER_DIR)/sources --volts $(POWER_VOLTS)
 
 # drop_run(mode, power table, macro powers, sheet table): the drop solver on one mode's instance powers
+# Each rail is solved in a session of its own on one thread, as the sign-off's drop analysis does.
+# A rail takes about 3 minutes on the 1.2 layout, at either set of resistances. One that is still
+# running after IR_SECONDS is stopped, and the run fails.
+IR_SECONDS = 1200
+IR_SOLVER  = timeout --kill-after=60 $(IR_SECONDS) openroad -threads 1 -no_init -no_splash -exit
 define drop_run
 $(POWER_DIR)/$(1)/ir/ir.log: $(2) $(POWER_DEF) $(POWER_DIR)/sources/VDD.loc scripts/mode_ir.tcl $(4)
 	@mkdir -p $$(@D)
 	cp $(POWER_DIR)/sources/VDD.loc $(POWER_DIR)/sources/VSS.loc $$(@D)
-	DEF=$(POWER_DEF) IR_POWER=$(2) IR_OUT=$$(@D) IR_VOLTS=$(POWER_VOLTS) IR_MACRO_MW="$(3)" IR_SHEETS="$(4)" \
-	  $(OPENROAD_CHECK) scripts/mode_ir.tcl > $$(@D)/ir.out 2>&1 || { tail -n 20 $$(@D)/ir.out; exit 1; }
-	mv $$(@D)/ir.out $$@
+	for net in VDD VSS; do \
+	  DEF=$(POWER_DEF) IR_POWER=$(2) IR_OUT=$$(@D) IR_VOLTS=$(POWER_VOLTS) IR_MACRO_MW="$(3)" IR_SHEETS="$(4)" \
+	    IR_NETS=$$$$net $(IR_SOLVER) scripts/mode_ir.tcl > $$(@D)/$$$$net.out 2>&1; status=$$$$?; \
+	  if [ $$$$status -eq 124 ] || [ $$$$status -eq 137 ]; then \
+	    echo "FAIL mode_ir: $$$$net of $(1) did not finish in $(IR_SECONDS) s"; exit 1; \
+	  elif [ $$$$status -ne 0 ]; then \
+	    tail -n 20 $$(@D)/$$$$net.out; exit 1; \
+	  fi; \
+	done
+	cat $$(@D)/VDD.out $$(@D)/VSS.out > $$@
 endef
 
 # FUNC
@@ -76,9 +98,10 @@ $(POWER_DIR)/scan_shift/obj/Vscan_shift_tb: $(POWER_CELLS) tests/scan/scan_shift
 	$(SCAN_TRACE) --top-module scan_shift_tb -I$(POWER_SCAN_DIR) -Mdir $(@D) $(filter-out %.svh,$^) \
 	  > $(POWER_DIR)/scan_shift/verilate.log 2>&1 || { tail -n 30 $(POWER_DIR)/scan_shift/verilate.log; exit 1; }
 
-$(POWER_DIR)/scan_capture/obj/Vscan_capture_tb: $(POWER_CELLS) tests/scan/scan_capture_tb.sv tests/scan/activity_dump.sv
+$(POWER_DIR)/scan_capture/obj/Vscan_capture_tb: $(POWER_CELLS) tests/scan/scan_capture_tb.sv tests/scan/activity_dump.sv \
+    $(POWER_SCAN_DIR)/scan_chains.svh
 	@mkdir -p $(POWER_DIR)/scan_capture
-	$(SCAN_TRACE) --top-module scan_capture_tb -Mdir $(@D) $^ \
+	$(SCAN_TRACE) --top-module scan_capture_tb -I$(POWER_SCAN_DIR) -Mdir $(@D) $(filter-out %.svh,$^) \
 	  > $(POWER_DIR)/scan_capture/verilate.log 2>&1 || { tail -n 30 $(POWER_DIR)/scan_capture/verilate.log; exit 1; }
 
 # The shift bench must pass on the run that gives the activity. The dump is large and goes once counted.
@@ -90,17 +113,28 @@ $(POWER_DIR)/scan_shift/activity.tsv: $(POWER_DIR)/scan_shift/obj/Vscan_shift_tb
 	python3 scripts/vcd_activity.py $(@D)/shift.vcd $@ --scope scan_shift_tb.dut $(SHIFT_WINDOW)
 	rm -f $(@D)/shift.vcd
 
-$(POWER_DIR)/scan_capture/activity.tsv: $(POWER_DIR)/scan_capture/obj/Vscan_capture_tb scripts/vcd_activity.py
+# capture_activity(mode, plusargs): the capture bench on each seed, and the activity of the busiest run
+define capture_activity
+$(POWER_DIR)/$(1)/activity.tsv: $(POWER_DIR)/scan_capture/obj/Vscan_capture_tb $(POWER_SCAN_DIR)/scan_chains.hex \
+    scripts/vcd_activity.py
+	@mkdir -p $$(@D)
 	for seed in $(CAPTURE_SEEDS); do \
-	  $< +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed +vcd=$(@D)/capture.vcd \
-	    +dump_from_ns=$(CAPTURE_DUMP_NS) > $(@D)/capture_$$seed.log && \
-	  python3 scripts/vcd_activity.py $(@D)/capture.vcd $(@D)/activity_$$seed.tsv --scope scan_capture_tb.dut \
+	  $$< +verilator+rand+reset+2 +verilator+seed+$$$$seed +seed=$$$$seed +vcd=$$(@D)/capture.vcd \
+	    +dump_from_ns=$(CAPTURE_DUMP_NS) +chains=$(POWER_SCAN_DIR)/scan_chains.hex $(2) > $$(@D)/capture_$$$$seed.log \
+	    || { grep '^FAIL' $$(@D)/capture_$$$$seed.log; exit 1; }; \
+	  python3 scripts/vcd_activity.py $$(@D)/capture.vcd $$(@D)/activity_$$$$seed.tsv --scope scan_capture_tb.dut \
 	    $(CAPTURE_WINDOW) || exit 1; \
 	done
-	rm -f $(@D)/capture.vcd
+	rm -f $$(@D)/capture.vcd
+	grep -h 'scan flops' $$(@D)/capture_*.log
 	for seed in $(CAPTURE_SEEDS); do \
-	  awk -v seed=$$seed 'NR > 2 { sum += $$2 } END { print sum, seed }' $(@D)/activity_$$seed.tsv; \
-	done | sort -g | tee $(@D)/seeds.txt | tail -n 1 | { read sum seed; cp $(@D)/activity_$$seed.tsv $@; }
+	  awk -v seed=$$$$seed 'NR > 2 { sum += $$$$2 } END { print sum, seed }' $$(@D)/activity_$$$$seed.tsv; \
+	done | sort -g | tee $$(@D)/seeds.txt | tail -n 1 | { read sum seed; cp $$(@D)/activity_$$$$seed.tsv $$@; }
+endef
+$(eval $(call capture_activity,scan_capture,))
+
+# The same bench loads the low-power fill through the chains, and fails where more flops change than allowed.
+$(eval $(call capture_activity,scan_capture_lowpower,+zero_fill=$(LOWPOWER_FILL) +change_limit=$(LOWPOWER_CHANGE_PCT)))
 
 # mode_power(mode): instance powers from a mode's activity
 define mode_power
@@ -112,6 +146,7 @@ $(POWER_DIR)/$(1)/power/instances.tsv: $(POWER_DIR)/$(1)/activity.tsv $(POWER_DE
 endef
 $(eval $(call mode_power,scan_shift))
 $(eval $(call mode_power,scan_capture))
+$(eval $(call mode_power,scan_capture_lowpower))
 $(eval $(call drop_run,scan_shift,$(POWER_DIR)/scan_shift/power/instances.tsv,))
 $(eval $(call drop_run,scan_capture,$(POWER_DIR)/scan_capture/power/instances.tsv,))
 
@@ -120,21 +155,47 @@ $(eval $(call drop_run,scan_capture,$(POWER_DIR)/scan_capture/power/instances.ts
 $(eval $(call drop_run,scan_capture_estimates,$(POWER_DIR)/scan_capture/power/instances.tsv,$(MACRO_ACCESS_MW)))
 
 # The same capture with the sheet and cut resistances that the sign-off's drop analysis reads
-$(eval $(call drop_run,scan_capture_signoff_sheets,$(POWER_DIR)/scan_capture/power/instances.tsv,,signoff/ir_sheets.txt))
+IR_SHEET_TABLE = signoff/ir_sheets.txt
+$(eval $(call drop_run,scan_capture_signoff_sheets,$(POWER_DIR)/scan_capture/power/instances.tsv,,$(IR_SHEET_TABLE)))
+
+# The capture at the low-power fill, with either set of resistances
+LOWPOWER_POWER = $(POWER_DIR)/scan_capture_lowpower/power/instances.tsv
+$(eval $(call drop_run,scan_capture_lowpower,$(LOWPOWER_POWER),))
+$(eval $(call drop_run,scan_capture_lowpower_signoff_sheets,$(LOWPOWER_POWER),,$(IR_SHEET_TABLE)))
 
 # JUDGEMENT
-# The modes run one after another, because each solver session takes several GB.
+# The modes run one after another, because each solver session takes several GB. The fill's own
+# checks are seen to fail first, on the bench that the capture modes use.
 .NOTPARALLEL: mode-ir
-mode-ir: $(foreach mode,$(POWER_MODES),$(POWER_DIR)/$(mode)/ir/ir.log)
+mode-ir: capture-fill-fails $(foreach mode,$(POWER_MODES),$(POWER_DIR)/$(mode)/ir/ir.log)
 	python3 scripts/mode_ir_report.py $(foreach mode,$(POWER_MODES),$(mode)=$(POWER_DIR)/$(mode)/ir) \
 	  --volts $(POWER_VOLTS) --table $(POWER_DIR)/modes.tsv
 
-# A run whose drop is over the limit must fail, and so must a mode without a run.
+# A run whose drop is over the limit must fail, and so must a mode without a run, a rail that runs
+# past its time (the func drop in a folder of its own with a limit of 10 ms) and a rail that the grid
+# lacks.
 mode-ir-fails:
 	scripts/expect_failure.sh "mode_ir_over " python3 scripts/mode_ir_report.py over=tests/cases/mode_ir_over \
 	  --pending /dev/null
 	scripts/expect_failure.sh "mode_ir_missing " python3 scripts/mode_ir_report.py \
 	  missing=tests/cases/mode_ir_missing --pending /dev/null
+	scripts/expect_failure.sh "mode_ir: VDD of func did not finish" $(MAKE) --no-print-directory \
+	  $(POWER_DIR)/time_limit_case/func/ir/ir.log POWER_DIR=$(POWER_DIR)/time_limit_case \
+	  POWER_DEF=tests/cases/crowded.def FUNC_POWER=tests/cases/power_breakdown.tsv IR_SECONDS=0.01
+	scripts/expect_failure.sh "mode_ir: no rail VCC" env IR_NETS=VCC IR_POWER=tests/cases/power_breakdown.tsv \
+	  IR_OUT=$(POWER_DIR)/rail_case $(OPENROAD_CHECK) scripts/mode_ir.tcl
+
+# A fill that changes more flops than allowed must fail (every position random), and so must a load
+# through a chain table with one inversion flipped. Their dump would start after the bench has ended.
+capture-fill-fails: $(POWER_DIR)/scan_capture/obj/Vscan_capture_tb
+	scripts/expect_failure.sh "scan_capture: .* over $(LOWPOWER_CHANGE_PCT)" $< +verilator+rand+reset+2 \
+	  +verilator+seed+1 +seed=1 +vcd=$(POWER_DIR)/fill_case.vcd +dump_from_ns=1000 \
+	  +chains=$(POWER_SCAN_DIR)/scan_chains.hex +zero_fill=1 +change_limit=$(LOWPOWER_CHANGE_PCT)
+	python3 -c 'import sys; rows = open(sys.argv[1]).read().split("\n"); rows[1] = f"{int(rows[1], 16) ^ 1 << 36:x}"; \
+	  open(sys.argv[2], "w").write("\n".join(rows))' $(POWER_SCAN_DIR)/scan_chains.hex $(POWER_DIR)/load_case.hex
+	scripts/expect_failure.sh "scan_capture: chain 0 holds 1 flops off the fill" $< +verilator+rand+reset+2 \
+	  +verilator+seed+1 +seed=1 +vcd=$(POWER_DIR)/fill_case.vcd +dump_from_ns=1000 \
+	  +chains=$(POWER_DIR)/load_case.hex +zero_fill=$(LOWPOWER_FILL)
 
 # POWER BREAKDOWN
 # Power by unit and by register class, on two windows of the bench's workload run. Each window is a
@@ -183,4 +244,4 @@ power-breakdown-fails:
 	scripts/expect_failure.sh "power_breakdown: .*no unit" python3 scripts/power_breakdown.py \
 	  tests/cases/power_breakdown.tsv tests/cases/power_breakdown_unplaced.v -o $(BREAKDOWN_DIR)/unplaced.txt
 
-.PHONY: mode-ir mode-ir-fails power-breakdown power-breakdown-fails
+.PHONY: mode-ir mode-ir-fails capture-fill-fails power-breakdown power-breakdown-fails

@@ -13,6 +13,14 @@ proc stop {message} {
   exit 1
 }
 
+# IR_NETS picks the rails, so that make can solve each in a session of its own.
+set nets [env_or IR_NETS {VDD VSS}]
+foreach net $nets {
+  if {$net ni {VDD VSS}} {
+    stop "no rail $net"
+  }
+}
+
 # No Liberty is read, so that the solver takes the power of each instance from the table alone.
 read_layout $def_file
 set block [ord::get_db_block]
@@ -114,7 +122,7 @@ puts [format "POWER %.3f mW, of which %.3f mW macros given" [expr {$total * 1e3}
 # FEED POINTS AND DROP
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0
-foreach net {VDD VSS} {
+foreach net $nets {
   analyze_power_grid -net $net -vsrc $output_dir/$net.loc -voltage_file $output_dir/$net.voltage.csv
 }
 puts "mode_ir: $output_dir"
