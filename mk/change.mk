@@ -18,6 +18,7 @@ SIGNOFF_OUT    = $(CHANGE_DIR)/signoff
 EQUIV_DIR      = $(CHANGE_DIR)/equiv
 PLACED_DEF     = $(BASE_DIR)/3_place.def
 FINAL_SUMMARY  = $(REPORTS_DIR)/eco_$(CHANGE)_summary.rpt
+FINAL_VIOLATIONS = $(REPORTS_DIR)/eco_$(CHANGE).rpt
 GATE_DESIGN    = $(CHANGE_DIR)/design.json
 
 # PATCHED SOURCES

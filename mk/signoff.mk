@@ -10,6 +10,7 @@ FLOW_GOAL      ?= gds
 PLACED_DEF     ?= $(RESULTS_DIR)/3_place.def
 FINAL_DEF      ?= $(RESULTS_DIR)/final.def
 FINAL_SUMMARY  ?= $(REPORTS_DIR)/6_final_summary.rpt
+FINAL_VIOLATIONS ?= $(FINAL_SUMMARY)
 OPENROAD_CHECK = openroad -no_init -no_splash -exit
 
 # CONTINUOUS INTEGRATION
@@ -57,7 +58,7 @@ check-slvt: $(FINAL_DEF)
 
 # The flow's last layout has no router violation and no negative slack that signoff/pending doesn't list.
 check-route: $(FINAL_DEF)
-	python3 scripts/check_route.py $(FINAL_SUMMARY)
+	python3 scripts/check_route.py $(FINAL_SUMMARY) --violations $(FINAL_VIOLATIONS)
 
 check-clocks: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) $(OPENROAD_CHECK) scripts/check_clocks.tcl

@@ -8,6 +8,7 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("summary")
+parser.add_argument("--violations", help="the report that counts the router's violations, if not the summary")
 parser.add_argument("--pending", default="signoff/pending")
 args = parser.parse_args()
 
@@ -29,9 +30,10 @@ for check, corner, value in slacks:
     print(f"{check} {corner} WNS {value} ps")
     if float(value) < 0:
         misses.append(("flow_slack", f"{check} at the {corner} corner is {value} ps"))
-violations = re.search(r"^router violations\s+(\d+)", text, re.M)
+violations_file = args.violations or args.summary
+violations = re.search(r"^router violations\s+(\d+)", Path(violations_file).read_text(), re.M)
 if not violations:
-    sys.exit(f"FAIL flow_report: {args.summary} gives no router violation count")
+    sys.exit(f"FAIL flow_report: {violations_file} gives no router violation count")
 print(f"router violations {violations[1]}")
 if int(violations[1]) > 0:
     misses.append(("flow_drc", f"{violations[1]} router violations"))
