@@ -1,7 +1,7 @@
 kiewa-trg design review
 =======================
 
-Before design work the specification was reviewed against the requirements alone. Each pass looked for one kind of failure (ordinary operation, limits and mode changes, budgets), and every finding was worked through as a concrete case. The rows R1 to R16 are that review. The rows S1 to S5 come from a second reading of the specification, in which the cases were worked by hand with no run. The rows G1 to G3 are the review of the register clock gating of release 1.1, made on the first gated RTL (commit 3032fbe) and its flow run, with the cases worked through the RTL, the constraints and the routed layout. The rows E1 to E4 are the review of the spare cells and the metal-only ECO stage of release 1.2, worked through the first layout with spares and the ECO trial. Every fix below is in the specification, and the last column names the testbench run or flow run that covers it.
+Before design work the specification was reviewed against the requirements alone. Each pass looked for one kind of failure (ordinary operation, limits and mode changes, budgets), and every finding was worked through as a concrete case. The rows R1 to R16 are that review. The rows S1 to S5 come from a second reading of the specification, in which the cases were worked by hand with no run. The rows G1 to G3 are the review of the register clock gating of release 1.1, made on the first gated RTL (commit 3032fbe) and its flow run, with the cases worked through the RTL, the constraints and the routed layout. The rows E1 to E4 are the review of the spare cells and the metal-only ECO stage of release 1.2, worked through the first layout with spares and the ECO trial. The rows F1 to F9 are the review of the plan for the forced candidate of release 1.3, made in metal on the base layers of 1.2, worked through the plan, the RTL of 1.2 and its layout before the change list was written. Every fix below is in the specification, and the last column names the testbench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,26 +102,6 @@ Before design work the specification was reviewed against the requirements alone
      - serious
      - Our own timing run with test_mode 1 and scan_en free, launched from the falling edge of tck, to both mux selects and every scan-enable pin. The integration notes state the launch edge.
      - make scan-enable-timing
-   * - E1
-     - A spare flop or clock gate has its clock pin on a tie net, so it is a register without a clock. The clock check, which fails on any clock pin without a rising edge, would fail on all 387 of them, or a rule that skipped them by name could hide a real unclocked register.
-     - minor
-     - The clock check counts a pin apart only where the instance is a spare and its clock pin is driven by a tie cell, and prints that count. The sign-off's structure, constrained and equiv checks passed on the first layout with spares with no entry for them.
-     - make check-clock-trees, make check-clocks-fails (a tied flop that is not a spare fails)
-   * - E2
-     - The spare flops are scan flops. If the chain scripts took every scan flop, the 344 spares would join the chains with their inputs tied, and the chain lengths would no longer match the design's registers.
-     - minor
-     - Each spare's scan input is on the same tie net as its data input, and the chain scripts skip a scan flop whose SI shares the D net. make spare-cells checks that every free spare's clock, scan and enable pins stay on the tie net.
-     - make chains, make spare-cells
-   * - E3
-     - A metal-only change routes its nets again, and the router may also move neighbouring wires. If the frozen check only kept the cells, a change could alter any wire of the release unseen.
-     - serious
-     - The ECO configuration keeps the base layers and every routing layer as released, except the nets that the stage's report lists as changed, which the configuration names under except with a reason. The stage itself fails if any instance is added, moved, removed or resized, and reports every other net whose wires changed, which the frozen check then fails.
-     - make signoff-eco on the trial, make metal-eco-fails
-   * - E4
-     - The spare stage moves cells around every cluster, and the clock trees came out differently: the core tree about 12 ps later and the AXI tree 7 ps earlier at FF, and the hold buffers on the paths from the AXI registers into the core rose from 179 to 792.
-     - minor
-     - The tree step moves each root clock mux to the centre of the clock pins that it reaches before the tree is built, which also removes a detour of 113 ps at SS in the core clock's insertion. The AXI-to-core paths then lose about 27 ps of setup and meet at +25.7 ps at SS.
-     - runs/18-spare-cells; the sign-off's slack check on the 1.2 layout, make scan-shift
    * - S3
      - Paths between core_clk and axi_clk were timed as if the two pins had no skew, but the chip's divider holds them aligned only to within an allowance.
      - serious
@@ -171,4 +151,49 @@ Before design work the specification was reviewed against the requirements alone
      - The spare stage moves cells around every cluster, and the clock trees came out differently: the core tree about 12 ps later and the AXI tree 7 ps earlier at FF, and the hold buffers on the paths from the AXI registers into the core rose from 179 to 792.
      - minor
      - The tree step moves each root clock mux to the centre of the clock pins that it reaches before the tree is built, which also removes a detour of 113 ps at SS in the core clock's insertion. The AXI-to-core paths then lose about 27 ps of setup and meet at +25.7 ps at SS.
-     - runs/18-spare-cells; the sign-off's slack check on the 1.2 layout
+     - runs/18-spare-cells; the sign-off's slack check on the 1.2 layout, make scan-shift
+   * - F1
+     - With rtl/ changed to 1.3, make would synthesize and lay out 1.3 from scratch on a clean checkout. Its final DEF would not be 1.2's, and the change list's instances and nets need not exist in it, although the base layers of 1.2 are frozen.
+     - serious
+     - rtl/, tb/ and the flow stay at 1.2 and rebuild its base. The RTL and testbench changes of 1.3 are the patch eco/force.patch, which make CHANGE=force applies to a copy under build/change/force, and every check of the change reads that copy. The base's final DEF must have the SHA-256 of release 1.2's before the change list is applied.
+     - make CHANGE=force base-layout (and base-layout-fails), in the release run's rebuild
+   * - F2
+     - The ECO results folder copied the base's synthesis netlist, which the sign-off configuration reads as files.synth. equiv and the gate-level bench would then judge a 1.2 netlist against the 1.3 RTL, and a forcing write there raises no candidate.
+     - serious
+     - The change's synthesis netlist is the patched copy synthesized again, in the change's own results folder. No check reads the base's netlist as the change's.
+     - the sign-off's equiv and gatesim in the change's configuration, with the forced-candidate tests
+   * - F3
+     - A name in the change list is an alias inside the list, so the used spare flops would keep their spare names in the final netlist. force_request and force_seen would then have no partner by name, and the candidate register's cone could rest on random cycles.
+     - serious
+     - The stage renames each used spare flop to its RTL register's name (rename). The frozen check accepts it, because the base layers keep the same cells in the same places, and counts each rename as one cell removed and one added.
+     - the sign-off's rtl and equiv in the change's configuration, its points file read, and frozen
+   * - F4
+     - A CTRL write with bit 2 whose address and data were taken is applied in the cycle in which axi_aresetn asserts. Bits 1:0 are written and the response is lost, so a master that repeats the write would raise a second forced window if the force followed the response.
+     - serious
+     - The force is set by the same term as bits 1:0, so it follows the write's application under each reset, and the specification gives the outcome for each reset at the write and between the write and the candidate.
+     - bench run resets (each reset alone asserted in the applying cycle and between the write and the candidate)
+   * - F5
+     - A forced candidate taken with adc_valid low leaves the window in its fill state, which counts down only on completed words. STATUS.busy stays 1, weight and descriptor writes get SLVERR, and MBIST cannot start until samples return.
+     - serious
+     - The specification states that a window fills only from taken pairs and that software forces while samples flow.
+     - bench run readout (a force with adc_valid low, the samples resumed, the window and its readout checked)
+   * - F6
+     - A coincidence candidate in cycle k and a forced one in k+1 make trig_flag high for two cycles, which 1.2 never did, and a consumer that counts rising edges counts one.
+     - minor
+     - The specification states it, in the section Forced candidate.
+     - bench run trigger (a forced candidate one cycle after a coincidence candidate)
+   * - F7
+     - With adc_valid low after an even number of pairs, the tag at the coincidence stage names the next, empty word, not the word of the last pair.
+     - minor
+     - The specification names the candidate word as the word that the next pair enters.
+     - bench run readout (the adc_valid-low case checks the candidate word)
+   * - F8
+     - Every chain passes its bits through QN. A chain of 1,313 flops would deliver the complement at scan_out, and one new flop in each of two chains would change the expected values of both.
+     - minor
+     - Both new flops go into chain 3, which crosses from axi_clk to core_clk, each beside the lockup latch on its own side, so the chain has 1,314 flops, an even length within 2% of 1,312.
+     - the chain description and the scan shift simulation on the changed netlist
+   * - F9
+     - Bit 2 of CTRL reads 0 on 1.2 and 1.3 and the ID was unchanged, so a driver could not tell whether force exists.
+     - minor
+     - The ID register's revision field becomes 3, in metal.
+     - bench run axi (ID reads 0x6B740C03); the rtl check on the changed netlist

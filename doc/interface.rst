@@ -136,6 +136,32 @@ For each candidate trig_flag is high for one cycle, with trig_pol giving the pol
 
 Energies start from zero after reset, as if the samples before it were zero.
 
+Forced candidate
+----------------
+
+From release 1.3 software can raise a candidate without any energy, to record minimum-bias windows at a rate it chooses. A write to CTRL whose strobe bit 0 is set and whose bit 2 is 1 raises one forced candidate when it is applied, that is when bits 1:0 of the same write are written. The axi_clk edge that applies the write is the edge at which axi_bvalid rises for it, and the forced candidate is in the pre-trigger's coincidence stage one core cycle later, so trig_flag is launched by the third core_clk edge after the applying edge. Each applied write raises exactly one candidate, so two forcing writes give two candidates, however close they come.
+
+A forced candidate is ORed with the coincidence candidate of its cycle, so a cycle holds at most one candidate. Alone it has trig_pol 0, which no coincidence candidate has, so trig_pol and bits [18:16] of the trigger word mark a forced window. In the same cycle as a coincidence candidate it is that candidate, with its polarizations. In the cycle just before or just after a coincidence candidate it is a candidate of its own, so trig_flag can then be high in two cycles in a row, and a consumer that counts rising edges of trig_flag counts one.
+
+From the coincidence stage on, a forced candidate is like any other. It is counted in COUNT_CAND and taken, counted in COUNT_BUSY or COUNT_STALE, classified and accepted under the same rules, and it is not taken during MBIST. Its candidate word is the word that the pair in the coincidence stage belongs to. When no pair has been taken for some cycles, this is the word that the next pair will enter, which after an even number of pairs is a word not yet written. A window fills only from taken pairs, so a forced candidate taken while adc_valid is low leaves the window filling, with STATUS.busy at 1, until samples are taken again. Software should force only while samples flow.
+
+The force follows the write's application under each reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - at the write
+     - between the write and the candidate
+   * - core_rst_n
+     - nothing is applied, so no candidate is raised, and the write ends with SLVERR
+     - the request is dropped and no candidate arises
+   * - axi_aresetn alone
+     - a write that is applied in the cycle in which the reset asserts writes bits 1:0 and raises the candidate, and its response is lost
+     - the candidate arises as without the reset
+
+A write that starts in the first axi_clk cycle after a reset ends is applied as any other.
+
 Trace buffer
 ------------
 
@@ -220,13 +246,13 @@ Registers are 32 bits wide at 4-byte addresses. A write applies the bytes that a
    * - 0x0000
      - ID
      - RO
-     - 0x6B74_0C01
-     - [31:16] block code, [15:8] COLUMNS, [7:0] revision
+     - 0x6B74_0C03
+     - [31:16] block code, [15:8] COLUMNS, [7:0] revision (1 up to release 1.2, 3 from release 1.3)
    * - 0x0004
      - CTRL
      - RW
      - 0
-     - [0] enable (take candidates), [1] accept_all
+     - [0] enable (take candidates), [1] accept_all, [2] force (write 1 to raise a forced candidate, reads 0)
    * - 0x0008
      - STATUS
      - RO, W1C on [3]

@@ -536,3 +536,53 @@ contiguity             candidates right after a release and right after reset
 fullscale              full-scale inputs at Cin x 8 = 512 products
 descriptors            padding at both ends, Cin = 1 refused
 =====================  =============================================================
+
+Release 1.3: forced candidate in metal
+--------------------------------------
+
+Release 1.3 lets software raise a candidate without energy, so that stations can record minimum-bias windows at a rate they set, to measure the noise baseline and the classifier's rejection of noise. The function is in *kiewa-trg interface*, sections AXI register map and Forced candidate. The base layers of release 1.2 are frozen, so the change is made in metal alone, with the spare cells that 1.2 put in.
+
+Logic
+~~~~~
+
+The change adds two registers and a few gates, each a spare cell:
+
+- ``force_request`` on axi_clk is set for one cycle by an applied CTRL write with strobe 0 and bit 2 at 1. Its set term is the enable of CTRL bits 1:0 and write data bit 2, so the force follows the write's application exactly as those bits do. axi_clk runs free, so the register has an edge in the cycle after the write. It is cleared by the configuration reset through the same term.
+- ``force_seen`` on core_clk holds force_request one core cycle later and is cleared by the core reset. axi_clk is core_clk divided by two with rising edges aligned, so force_request is high for two core cycles, and force_request and not force_seen is high for the first of them.
+- An AO22 cell ORs that term, behind the core reset, into the D input of the coincidence stage's candidate register. candidate_pol is not changed, so a forced candidate alone carries trig_pol 0.
+- A second AO22 cell ORs the ID register's select into one term of read data bit 1, which makes the revision field 3.
+
+The path from force_request to the coincidence stage crosses from axi_clk to core_clk in one core cycle. At the fast corner the core_clk leaves arrive about 58 ps after the axi_clk leaves, so without delay the path missed hold by 25 ps. Three BUFx2 and two INVx1 spares delay it, to +32 ps of hold at FF in the stage's own timing, and 255 ps of setup slack at SS remain. The ID select joins the term of bit 1 that has the most setup slack, because bit 1's read path is among the longest crossings from core_clk to axi_clk.
+
+Spares, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell takes the nearest free spare of its type to the register it serves, from cluster c10 beside the AXI configuration registers, c29 beside the coincidence stage and c01 beside the read data registers. Each new flop's clock pin joins the nearest leaf net of its own clock's tree, and its scan enable the scan_en net of its neighbours. Both flops go into chain 3, which crosses from axi_clk to core_clk at the lockup latch scan_lockup_3_1: force_request just before the latch and force_seen just after it. No new crossing needs a latch, and the chain grows from 1,312 to 1,314 flops. Every scan flop passes its bit on through QN, so an even length keeps the chain's polarity at scan_out. Each used spare flop is renamed to its RTL register's name, so that the comparisons with the RTL pair it by name.
+
+Base and checks
+~~~~~~~~~~~~~~~
+
+The RTL, the testbench and the flow of release 1.2 stay as they are, and ``make`` still builds the layout of 1.2 from them. The RTL and testbench changes of 1.3 are the patch ``eco/force.patch``, and the layout change is the change list ``eco/force.eco``. ``make CHANGE=force`` builds the base layout, checks that its final DEF has the SHA-256 of release 1.2's (``eco/force.base``), applies the patch to a copy of the RTL and the testbench under ``build/change/force``, synthesizes that copy for the synthesis netlist of the change, and applies the change list to the base layout. The sign-off configuration signoff/kiewa_trg_force.toml reads the copy and the changed layout, and its [frozen] table keeps the base layers, pins, pin order and outline of the base and every wire except those of the change's nets.
+
+The sign-off takes at most twelve testbench runs, and 1.2 has twelve, so the patched testbench adds the forced-candidate cases to six of them, after everything that each already checks:
+
+=====================  =============================================================
+testbench run          forced-candidate checks added in 1.3
+=====================  =============================================================
+trigger                a cycle before, the same cycle as and a cycle after a
+                       coincidence candidate; two forcing writes back to back;
+                       CTRL.enable 0; the latency from the write to trig_flag
+readout                forced alone, taken and read out with trig_pol 0; rejected
+                       by score; a force with adc_valid low and the samples
+                       resumed, with its candidate word
+window                 forced while a window is held (COUNT_BUSY); forced too early
+                       after reset (COUNT_STALE), then taken
+resets                 core_rst_n alone and axi_aresetn alone at each cycle around
+                       the applying edge and between the write and the candidate;
+                       a write in the first cycle after each reset
+mbist                  a forcing write during a run, and just after it
+axi                    ID reads 0x6B74_0C03, CTRL bit 2 reads 0, a write without
+                       byte 0 forces nothing
+=====================  =============================================================
+
+Each case is checked against the testbench's own model, and the seven cases with a stream of samples also against case files from the reference model (tests/cases/force_*).
