@@ -65,4 +65,11 @@ $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(IN
 
 change: gds synth
 
-.PHONY: change-source base-layout base-layout-fails change
+# The cells of the change in red over the grey layout around them, for the run record
+CHANGE_WINDOW ?= 55 50 115 110
+change-picture: runs/$(CHANGE)_change.png
+runs/$(CHANGE)_change.png: $(RESULTS_DIR)/final.def $(REPORTS_DIR)/eco_$(CHANGE).rpt scripts/layout_map.py
+	python3 scripts/layout_map.py $< $@ --lef $(SC_LEFS) $(MACRO_LEFS) --scale 8 --window $(CHANGE_WINDOW) \
+	  --change $(REPORTS_DIR)/eco_$(CHANGE).rpt
+
+.PHONY: change-source base-layout base-layout-fails change change-picture

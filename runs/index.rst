@@ -358,3 +358,25 @@ One row for each run that decided something. Slack is the flow's own report (set
      - 16,186 um2 (sign-off)
      - 101,442
      - 21-release-1.2
+   * - forced candidate of 1.3, change list on the base of 1.2
+     - 66bcb0c
+     - metal-only change
+     - +16.8 ps
+     - 0
+     - +10.1 ps
+     -
+     - 0
+     - 16,186 um2 (sign-off)
+     - 101,442
+     - 22-forced-candidate
+   * - layout of release 1.3, recording run, SIGNOFF PASS
+     - fa1eecd
+     - sign-off --record
+     - +27.2 ps (sign-off)
+     - 0
+     - +9.87 ps (sign-off)
+     -
+     - 0
+     - 16,186 um2 (sign-off)
+     - 101,442
+     - 22-forced-candidate

@@ -26,6 +26,7 @@ UNITS = [
 ]
 OTHER = (200, 200, 200)
 FADED = (225, 225, 225)
+MARKED = (220, 0, 0)
 MACRO = (70, 70, 80)
 BACKGROUND = (255, 255, 255)
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -111,19 +112,35 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
     parser.add_argument("--highlight", help="draw only this unit in colour, the rest in grey")
+    parser.add_argument("--mark", nargs="+", default=[],
+                        help="instances drawn in red as squares of 2 um at least, over a grey layout")
+    parser.add_argument("--change", help="mark the spares that this metal-only change report lists as used")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="draw only this part of the die (um)")
     args = parser.parse_args()
+    marked = {name.replace("\\", "") for name in args.mark}
+    if args.change:
+        text = open(args.change).read()
+        renamed = dict(re.findall(r"^  \S+\s+(spare_c\d+_\S+)\s+-> (\S+)$", text, re.M))
+        used = re.findall(r"^  \S+\s+\S+\s+(spare_c\d+_\S+)\s+\S+\s+at \(", text, re.M)
+        if not used:
+            sys.exit("FAIL layout_map: %s lists no used spare" % args.change)
+        marked |= {renamed.get(name, name).replace("\\", "") for name in used}
 
     sizes, blocks = read_sizes(args.lef)
     die, cells = read_def(args.def_file)
+    if args.window:
+        die = args.window
     patterns = [(label, re.compile(pattern), colour) for label, pattern, colour in UNITS]
     width = int((die[2] - die[0]) * args.scale) + 1
     height = int((die[3] - die[1]) * args.scale) + 1
     pixels = bytearray(BACKGROUND * (width * height))
     counts = {}
     missing = set()
+    found_marks = set()
 
-    # Macros first, so that no cell hides under one
-    order = sorted(cells, key=lambda cell: cell[1] not in blocks)
+    # Macros first, so that no cell hides under one, and marked cells last
+    order = sorted(cells, key=lambda cell: (cell[1] not in blocks, cell[0].replace("\\", "") in marked))
     for name, master, x, y, orient in order:
         if SKIPPED.match(master):
             continue
@@ -136,6 +153,12 @@ def main():
         label, colour = colour_of(name, master, blocks, patterns)
         if args.highlight and label != args.highlight and master not in blocks:
             colour = FADED
+        if marked:
+            colour = MARKED if name.replace("\\", "") in marked else (colour if master in blocks else FADED)
+            if name.replace("\\", "") in marked:
+                found_marks.add(name.replace("\\", ""))
+                x, y = x - max(0.0, (2.0 - cell_width) / 2), y - max(0.0, (2.0 - cell_height) / 2)
+                cell_width, cell_height = max(cell_width, 2.0), max(cell_height, 2.0)
         counts[label] = counts.get(label, 0) + 1
         left = int((x - die[0]) * args.scale)
         right = max(left + 1, int((x + cell_width - die[0]) * args.scale))
@@ -152,6 +175,8 @@ def main():
 
     if missing:
         sys.exit("FAIL layout_map: no LEF size for %s" % ", ".join(sorted(missing)[:5]))
+    if marked - found_marks:
+        sys.exit("FAIL layout_map: no instance %s" % ", ".join(sorted(marked - found_marks)[:5]))
     write_png(args.output, width, height, pixels)
     for label, pattern, colours in UNITS:
         print("%-42s %6d cells" % (label, counts.get(label, 0)))
