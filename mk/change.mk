@@ -49,7 +49,7 @@ base-layout:
 
 # A hash file that names another DEF must stop the change.
 base-layout-fails:
-	scripts/expect_failure.sh "FAIL base" $(MAKE) base-layout BASE_HASH=tests/cases/base_wrong.sha256
+	scripts/expect_failure.sh "base: .* is not the base" $(MAKE) base-layout BASE_HASH=tests/cases/base_wrong.sha256
 
 # CHANGE LIST
 metal_change_files    = $(BASE_DIR)/final.odb $(CHANGE_LIST) $(CORNER_LIBS) $(FLOW_COMMON) $(REPORT_SCRIPT) \
