@@ -6,7 +6,8 @@ GATE_DIR     ?= $(RESULTS_DIR)/gates
 GATE_THREADS ?= 4
 GATE_WATCH    = tests/gates/gate_watch.sv
 GATE_DESIGN  ?= design.json
-BENCH_FILES   = $(shell python3 -c 'import json; print(*json.load(open("$(GATE_DESIGN)"))["bench"]["files"])')
+# A change writes its design description during the run, so it may not exist when make starts.
+BENCH_FILES   = $(if $(wildcard $(GATE_DESIGN)),$(shell python3 -c 'import json; print(*json.load(open("$(GATE_DESIGN)"))["bench"]["files"])'))
 GATE_MODELS   = $(SIM_MACROS) $(SCAN_DIR)/cells.v
 GATE_BUILD    = $(bench_build) --binary --timing -j $(GATE_THREADS) --timescale 1ns/1ps --x-initial unique --x-assign unique \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \

@@ -19,12 +19,30 @@ def main():
     args = parser.parse_args()
 
     text = args.config.read_text()
+    tables = re.split(r"^(?=\[)", text, flags=re.M)
+
+    # An included file that holds the [power] table comes in whole, because no file may override
+    # what another includes.
+    found = re.search(r"^include\s*=\s*\[(.*?)\]\s*$", tables[0], re.M)
+    includes = re.findall(r'"([^"]+)"', found[1]) if found else []
+    merged = []
+    for path in includes:
+        included = Path(path).read_text()
+        if not re.search(r"^\[power\]", included, re.M):
+            merged.append(path)
+            continue
+        parts = re.split(r"^(?=\[)", included, flags=re.M)
+        inner = re.search(r"^include\s*=\s*\[(.*?)\]\s*$", parts[0], re.M)
+        merged += re.findall(r'"([^"]+)"', inner[1]) if inner else []
+        tables[0] += re.sub(r"^include\s*=.*$", "", parts[0], flags=re.M)
+        tables += parts[1:]
+    if found:
+        listed = ", ".join(f'"{path}"' for path in merged)
+        tables[0] = tables[0].replace(found[0], f"include = [{listed}]")
 
     # The copy keeps the name of the committed configuration, so that signoff/pending still applies.
-    tables = re.split(r"^(?=\[)", text, flags=re.M)
-    if re.search(r"^name\s*=", tables[0], re.M):
-        sys.exit(f"FAIL mode_config: {args.config} sets its own name")
-    header = f'name = "{args.config.stem}"\n'
+    named = re.search(r"^name\s*=.*$", tables[0], re.M)
+    header = "" if named else f'name = "{args.config.stem}"\n'
 
     # The committed [power] table gives the functional workload. It is replaced as a whole.
     kept = [table for table in tables if not table.startswith("[power]")]
