@@ -460,18 +460,18 @@ Power of the layout
 
 The sign-off measures power on the bench's workload run, over its classification window, at TT with the extracted layout. ``make power-breakdown`` repeats that analysis on a second window of the same run, in which the trace buffer records and the pre-trigger and through-bus run while the classifier and the AXI slave are idle (35,050 to 35,570 ns), and splits both by unit and by register class. The idle window is the block's usual state in the field.
 
-========================================  ==================  ==================  ==================
-figure, TT                                release 1.0         release 1.1         release 1.2
-========================================  ==================  ==================  ==================
-workload (classification)                 104.2 mW            86.6 mW             87.4 mW
-recording, classifier idle                68.5 mW             34.9 mW             35.4 mW
-classifier, workload                      49.2 mW             35.0 mW             35.2 mW
-classifier, recording                     26.1 mW             1.6 mW              1.6 mW
-clock tree, workload                      15.0 mW             13.4 mW             13.8 mW
-macros, workload                          19.1 mW             19.1 mW             19.1 mW
-========================================  ==================  ==================  ==================
+========================================  ==================  ==================  ==================  ==================
+figure, TT                                release 1.0         release 1.1         release 1.2         release 1.3
+========================================  ==================  ==================  ==================  ==================
+workload (classification)                 104.2 mW            86.6 mW             87.4 mW             87.4 mW
+recording, classifier idle                68.5 mW             34.9 mW             35.4 mW             35.4 mW
+classifier, workload                      49.2 mW             35.0 mW             35.2 mW             35.2 mW
+classifier, recording                     26.1 mW             1.6 mW              1.6 mW              1.6 mW
+clock tree, workload                      15.0 mW             13.4 mW             13.8 mW             13.8 mW
+macros, workload                          19.1 mW             19.1 mW             19.1 mW             19.1 mW
+========================================  ==================  ==================  ==================  ==================
 
-Release 1.1 gets there by clock gating (Clock gating, above). While the classifier is idle its 14,034 gated registers see no clock, and the branches behind their gates stop with them. During classification the weight, tile, write-back and requantization banks are clocked only in the cycles that load them. The register cells' own power on the workload fell from 46.5 to 33.7 mW. Release 1.2 adds the spare cells, whose outputs are open, so they add leakage only, and more SLVT cells from the repair after the moved clock roots (17.1% against 14.8%). The figures come from runs/13-power-baseline, runs/17-release-1.1 and runs/21-release-1.2, and the macro figures rest on the typical-only Liberty.
+Release 1.1 gets there by clock gating (Clock gating, above). While the classifier is idle its 14,034 gated registers see no clock, and the branches behind their gates stop with them. During classification the weight, tile, write-back and requantization banks are clocked only in the cycles that load them. The register cells' own power on the workload fell from 46.5 to 33.7 mW. Release 1.2 adds the spare cells, whose outputs are open, so they add leakage only, and more SLVT cells from the repair after the moved clock roots (17.1% against 14.8%). Release 1.3 changes eleven spare cells, and its figures equal those of 1.2 to the tenth of a milliwatt. The figures come from runs/13-power-baseline, runs/17-release-1.1, runs/21-release-1.2 and runs/23-release-1.3, and the macro figures rest on the typical-only Liberty.
 
 Budgets
 -------
@@ -507,7 +507,7 @@ At most 28% of cells may be SLVT, about 29,400 of the 105,178 placed. The array 
 Scan chains
 ~~~~~~~~~~~
 
-There are 16 chains, stitched by placement and ordered again along the built clock tree, with lengths within 2% of each other. The plan counted about 900 flops a chain, and the layouts of releases 1.1 and 1.2 hold 20,992 scan flops, 1,312 a chain, so a shift takes about 13 us at 100 MHz.
+There are 16 chains, stitched by placement and ordered again along the built clock tree, with lengths within 2% of each other. The plan counted about 900 flops a chain, and the layouts of releases 1.1 and 1.2 hold 20,992 scan flops, 1,312 a chain, so a shift takes about 13 us at 100 MHz. Release 1.3 adds its two flops to chain 3, which then has 1,314.
 
 Test
 ----

@@ -72,6 +72,11 @@ The block's worst slack in the same timing moved from +16.4 to +16.8 ps at SS, a
 
 The sign-off's frozen check on the changed layout (``signoff run signoff/kiewa_trg_force.toml --only frozen,design,lock``, 4 min): PASS, 22 of 22 items, base layers, pins, pin order and outline with 0 changes, and M1 to M9 with changes only on the 29 nets under except. Its figures are cells_added 2, cells_removed 2, cells_resized 0, cells_moved 0 and nets_rerouted 29. The two cells added and removed are the two renamed spare flops, which keep their master and place.
 
+.. image:: force_change.png
+   :alt: the used spare cells in red, in a channel between two macros and below it
+
+The picture shows the eleven used spares in red over the grey cells from 55 to 115 um in x and 50 to 110 um in y (``make CHANGE=force change-picture``): cluster c29 in the channel between two macros beside the coincidence stage, c10 at the channel's foot beside the AXI configuration registers, and c01 below them beside the read data registers.
+
 Chains and own checks
 ---------------------
 

@@ -370,7 +370,7 @@ One row for each run that decided something. Slack is the flow's own report (set
      - 101,442
      - 22-forced-candidate
    * - layout of release 1.3, recording run, SIGNOFF PASS
-     - fa1eecd
+     - 66bcb0c
      - sign-off --record
      - +27.2 ps (sign-off)
      - 0
@@ -379,4 +379,15 @@ One row for each run that decided something. Slack is the flow's own report (set
      - 0
      - 16,186 um2 (sign-off)
      - 101,442
-     - 22-forced-candidate
+     - 23-release-1.3
+   * - release 1.3, make signoff CHANGE=force --release on a clean clone, SIGNOFF PASS
+     - de30a47
+     - sign-off --release
+     - +27.2 ps (sign-off)
+     - 0
+     - +9.87 ps (sign-off)
+     -
+     - 0
+     - 16,186 um2 (sign-off)
+     - 101,442
+     - 23-release-1.3
