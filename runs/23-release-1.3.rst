@@ -112,7 +112,7 @@ The first ``make CHANGE=force mode-ir`` stopped in the mbist step, because the c
 CI trial
 --------
 
-``bash .ci/run`` with an empty HOME on a clean clone of commit c823511 (later commits change documents, run records, signoff/pending and CI's package list) passed in 3,252 s, beside the release run. It ran the bench on the frozen design and on the patched copy, the flow, the change list on the rebuilt base with the hash check and its bad input, and the project's checks with their bad inputs.
+``bash .ci/run`` with an empty HOME on a clean clone of commit c823511 (the later commit changes documents, run records and signoff/pending) passed in 3,252 s, beside the release run. It ran the bench on the frozen design and on the patched copy, the flow, the change list on the rebuilt base with the hash check and its bad input, and the project's checks with their bad inputs.
 
 Targets of 1.3
 --------------
