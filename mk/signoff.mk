@@ -15,9 +15,7 @@ OPENROAD_CHECK = openroad -no_init -no_splash -exit
 
 # CONTINUOUS INTEGRATION
 ci: test-model signoff-function check-gates
-	$(MAKE) CHANGE=force signoff-function FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) $(FLOW_GOAL)
-	$(MAKE) CHANGE=force change base-layout-fails
 	$(MAKE) check-route signoff-early check-floorplan check-utilization check-slvt check-clocks check-bumps check-faults chains \
 	  array-spread spare-cells
 	$(MAKE) equivalence

@@ -67,6 +67,7 @@ module axi_regs
   output logic [7:0]                    wt_word,
   output logic [WEIGHT_BITS-1:0]        wt_wdata,
   output logic [4:0]                    wt_rd_index,
+  output logic                          force_request,
   input  logic                          wt_ack_toggle,
   input  logic [31:0]                   wt_rdata,
 
@@ -654,6 +655,12 @@ module axi_regs
       wt_word <= write_start ? write_word[12:5] : read_word[12:5];
       wt_rd_index <= read_word[4:0];
     end
+  end
+
+  // FORCED CANDIDATE
+  // Set for one cycle by a CTRL write with bit 2 at 1, under the same terms as bits 1:0.
+  always_ff @(posedge axi_clk) begin
+    force_request <= write_apply && write_decode.single && write_word == ADDR_CTRL && write_strobe[0] && write_data[2];
   end
 
   // READ MULTIPLEXER

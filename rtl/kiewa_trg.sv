@@ -162,6 +162,7 @@ module kiewa_trg
   logic [7:0]               wt_word;
   logic [WEIGHT_BITS-1:0]   wt_wdata;
   logic [4:0]               wt_rd_index;
+  logic                     force_request;
   logic                     wt_ack_toggle;
   logic [31:0]              wt_rdata;
 
@@ -237,6 +238,7 @@ module kiewa_trg
     .wt_word            (wt_word),
     .wt_wdata           (wt_wdata),
     .wt_rd_index        (wt_rd_index),
+    .force_request      (force_request),
     .wt_ack_toggle      (wt_ack_toggle),
     .wt_rdata           (wt_rdata),
     .scan_en            (scan_en)
@@ -285,6 +287,7 @@ module kiewa_trg
     .cfg_pt_thresh1     (cfg_pt_thresh1),
     .cfg_pt_thresh2     (cfg_pt_thresh2),
     .cfg_score_thresh   (cfg_score_thresh),
+    .force_request      (force_request),
     .st_frozen          (st_frozen),
     .st_busy            (st_busy),
     .st_readout         (st_readout),

@@ -14,6 +14,7 @@ module pretrigger #(
   input  logic [31:0]          cfg_pt_thresh0,
   input  logic [31:0]          cfg_pt_thresh1,
   input  logic [31:0]          cfg_pt_thresh2,
+  input  logic                 force_request,
   output logic                 candidate,
   output logic [2:0]           candidate_pol,
   output logic [TAG_WIDTH-1:0] candidate_tag,
@@ -185,6 +186,9 @@ module pretrigger #(
   end
 
   // STAGE 6 HOLD AND COINCIDENCE
+  // A forced request lasts one axi_clk cycle, which is two core cycles, and takes the first.
+  logic       force_seen;
+  logic       forced;
   logic [3:0] hold_length;
   logic [3:0] hold_count [3];   // cycles still held after this one
   logic [2:0] held;
@@ -195,6 +199,7 @@ module pretrigger #(
   assign hold_length = (cfg_pt_coinc_window == 4'd0) ? 4'd1 : cfg_pt_coinc_window;
   assign need = (cfg_pt_coinc_count == 2'd0) ? 2'd1 : cfg_pt_coinc_count;
   assign rising = enough(held, need) & ~enough(held_before, need);
+  assign forced = force_request & ~force_seen;
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
@@ -205,6 +210,7 @@ module pretrigger #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_before <= '0;
+      force_seen <= 1'b0;
       candidate <= 1'b0;
       candidate_pol <= '0;
       for (int p = 0; p < 3; p++) begin
@@ -212,7 +218,8 @@ module pretrigger #(
       end
     end else begin
       held_before <= held;
-      candidate <= rising;
+      force_seen <= force_request;
+      candidate <= rising | forced;
       candidate_pol <= rising ? held : 3'd0;
       for (int p = 0; p < 3; p++) begin
         if (exceed[p]) begin

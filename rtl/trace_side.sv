@@ -28,6 +28,7 @@ module trace_side (
   input  logic [31:0]  cfg_pt_thresh1,
   input  logic [31:0]  cfg_pt_thresh2,
   input  logic [23:0]  cfg_score_thresh,
+  input  logic         force_request,     // from axi_clk, high for two cycles
 
   // status
   output logic         st_frozen,
@@ -112,6 +113,7 @@ module trace_side (
     .cfg_pt_thresh0      (cfg_pt_thresh0),
     .cfg_pt_thresh1      (cfg_pt_thresh1),
     .cfg_pt_thresh2      (cfg_pt_thresh2),
+    .force_request       (force_request),
     .candidate           (candidate),
     .candidate_pol       (candidate_pol),
     .candidate_tag       (candidate_tag),

@@ -179,6 +179,106 @@ module kiewa_tb_axi (
     end
   endtask
 
+  // TWO WRITES BACK TO BACK
+  // The second address and data wait on the bus from the first handshake on, and bready stays
+  // high, so the slave takes a write in every second cycle of aclk.
+  logic [15:0] pair_addr [2];
+  logic [31:0] pair_data [2];
+  logic [3:0]  pair_strb [2];
+  logic [1:0]  pair_resp [2];
+  bit          pair_hold = 1'b0;       // keep bready low for the first response until pair_release
+  bit          pair_release = 1'b0;
+
+  task automatic do_write_pair(output bit done);
+    bit aw_done;
+    bit w_done;
+    bit aw_take;
+    bit w_take;
+    bit b_take;
+    logic [1:0] resp;
+    int sent;
+    int answered;
+    int waited;
+
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    sent = 0;
+    answered = 0;
+    waited = 0;
+    pair_resp[0] = 2'b11;
+    pair_resp[1] = 2'b11;
+    done = 1'b0;
+    tick();
+    forever begin
+      if (aresetn !== 1'b1) begin
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        bready = 1'b0;
+        return;
+      end
+      if (sent < 2 && !aw_done && !awvalid) begin
+        awaddr = pair_addr[sent];
+        awprot = 3'($urandom);
+        awvalid = 1'b1;
+      end
+      if (sent < 2 && !w_done && !wvalid) begin
+        wdata = pair_data[sent];
+        wstrb = pair_strb[sent];
+        wvalid = 1'b1;
+      end
+      bready = !(pair_hold && answered == 0 && !pair_release);
+
+      @(posedge pre_axi);
+      aw_take = awvalid && (awready === 1'b1);
+      w_take = wvalid && (wready === 1'b1);
+      b_take = bready && (bvalid === 1'b1);
+      resp = bresp;
+      if (b_take && answered >= sent)
+        fail($sformatf("bvalid before write %0d of a pair was accepted", answered));
+      if (b_take)
+        b_time = $realtime + 0.001;
+      if (aw_take)
+        aw_time = $realtime + 0.001;
+      if (w_take)
+        w_time = $realtime + 0.001;
+      tick();
+
+      if (aw_take) begin
+        awvalid = 1'b0;
+        aw_done = 1'b1;
+        aw_count++;
+      end
+      if (w_take) begin
+        wvalid = 1'b0;
+        w_done = 1'b1;
+        w_count++;
+      end
+      if (aw_done && w_done) begin
+        sent++;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+      end
+      if (b_take && answered < 2) begin
+        pair_resp[answered] = resp;
+        answered++;
+      end
+      if (answered == 2 && aresetn === 1'b1) begin
+        bready = 1'b0;
+        done = 1'b1;
+        return;
+      end
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("pair of writes to %h not completed after %0d cycles (%0d sent, %0d answered)",
+                       pair_addr[0], waited, sent, answered));
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        bready = 1'b0;
+        return;
+      end
+    end
+  endtask
+
   // READ
   task automatic do_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
                          output bit done);
@@ -262,9 +362,14 @@ module kiewa_tb_axi (
   logic [1:0]  read_resp;
   bit          read_done;
 
+  bit          write_two = 1'b0;       // write_go starts do_write_pair
+
   always begin
     wait (write_go);
-    do_write(write_addr, write_data, write_strb, write_resp, write_done);
+    if (write_two)
+      do_write_pair(write_done);
+    else
+      do_write(write_addr, write_data, write_strb, write_resp, write_done);
     write_go = 1'b0;
   end
 
@@ -282,6 +387,24 @@ module kiewa_tb_axi (
     write_go = 1'b1;
     wait (!write_go);
     resp = write_resp;
+    done = write_done;
+  endtask
+
+  task automatic write_pair(input logic [15:0] addr0, input logic [31:0] data0, input logic [3:0] strb0,
+                            input logic [15:0] addr1, input logic [31:0] data1, input logic [3:0] strb1,
+                            output logic [1:0] resp0, output logic [1:0] resp1, output bit done);
+    pair_addr[0] = addr0;
+    pair_data[0] = data0;
+    pair_strb[0] = strb0;
+    pair_addr[1] = addr1;
+    pair_data[1] = data1;
+    pair_strb[1] = strb1;
+    write_two = 1'b1;
+    write_go = 1'b1;
+    wait (!write_go);
+    write_two = 1'b0;
+    resp0 = pair_resp[0];
+    resp1 = pair_resp[1];
     done = write_done;
   endtask
 
