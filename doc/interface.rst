@@ -419,7 +419,7 @@ The instruction register has 4 bits, captures 0001 in Capture-IR, and takes a ne
      - 0001
      - identification
      - 32
-     - 0x16B7_4001
+     - 0x26B7_4001
    * - MBIST_CTRL
      - 1000
      - MBIST control
@@ -438,7 +438,7 @@ The instruction register has 4 bits, captures 0001 in Capture-IR, and takes a ne
 
 Codes are written with bit 3 first. Every register shifts LSB first: the bit captured into bit 0 reaches tdo first, and after n shifts of an n-bit register the first bit taken from tdi stands in bit 0. MBIST_CTRL's code therefore goes in as 0, 0, 0, 1. A data register is captured at the rising edge of tck that leaves Capture-DR and shifts at each rising edge in Shift-DR, and the bit captured into bit k is on tdo at the rising edge that takes bit k from tdi. MBIST_CTRL is updated at the rising edge of tck that leaves Update-DR, half a cycle after the falling edge that the standard names, and a run counts from that edge.
 
-IDCODE holds the version (1) in [31:28], the part number (0x6B74, the block code of the ID register) in [27:12], 0 in [11:1] and 1 in [0].
+IDCODE holds the version (2 from release 2.0, 1 in releases 1.0 to 1.3) in [31:28], the part number (0x6B74, the block code of the ID register) in [27:12], 0 in [11:1] and 1 in [0]. The version moves with each new set of scan chains, because a tester selects its pattern set by the IDCODE. The ID register's revision follows the function that software sees, so release 2.0 keeps revision 3.
 
 .. list-table::
    :header-rows: 1

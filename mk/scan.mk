@@ -9,17 +9,25 @@ VERILATOR_RUN  = verilator --binary --timing -j $(NUM_CORES) --x-initial unique 
                  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
+# The tester picks its pattern set by the JTAG IDCODE, so the description names it, with the
+# revision that the ID register reads.
+PACKAGE_FILE   = $(filter %kiewa_pkg.sv,$(RTL_FILES))
+CHAIN_IDCODE   = $(shell sed -n "s/.*IDCODE = 32'h\([0-9A-Fa-f_]*\);.*/0x\1/p" $(PACKAGE_FILE))
+CHAIN_REVISION = $(shell sed -n "s/.*REVISION = 8'h\([0-9A-Fa-f]*\);.*/\1/p" $(PACKAGE_FILE))
+
 $(RESULTS_DIR)/chains.json $(SCAN_DIR)/kiewa_trg_scan.v &: $(CHAIN_DATABASE) scripts/write_chains.tcl \
-    flow/scan_clocks.tcl
+    flow/scan_clocks.tcl $(PACKAGE_FILE)
 	@mkdir -p $(SCAN_DIR)
-	CHAIN_DATABASE=$(CHAIN_DATABASE) CHAIN_FILE=$(RESULTS_DIR)/chains.json \
+	test "$(words $(CHAIN_IDCODE) $(CHAIN_REVISION))" = 2
+	CHAIN_IDCODE=$(CHAIN_IDCODE) CHAIN_REVISION=$$((16#$(CHAIN_REVISION))) \
+	  CHAIN_DATABASE=$(CHAIN_DATABASE) CHAIN_FILE=$(RESULTS_DIR)/chains.json \
 	  CHAIN_NETLIST=$(SCAN_DIR)/kiewa_trg_scan.v $(run_layout) scripts/write_chains.tcl
 chains: $(RESULTS_DIR)/chains.json
 
 # A database whose first lockup latch is bypassed must fail the chain checks.
 chains-fails: $(CHAIN_DATABASE)
 	@mkdir -p $(SCAN_DIR)
-	CHAIN_DATABASE=$< CHAIN_FILE=$(SCAN_DIR)/chains_fault.json CHAIN_FAULTS=tests/cases/scan_chain_without_lockup.tcl \
+	CHAIN_IDCODE=0x0 CHAIN_REVISION=0 CHAIN_DATABASE=$< CHAIN_FILE=$(SCAN_DIR)/chains_fault.json CHAIN_FAULTS=tests/cases/scan_chain_without_lockup.tcl \
 	  scripts/expect_failure.sh chains $(run_layout) scripts/write_chains.tcl
 
 # Committed copy of the chain description, from the last stitched database

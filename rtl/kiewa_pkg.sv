@@ -4,7 +4,7 @@ package kiewa_pkg;
   // BLOCK IDENTITY
   localparam logic [15:0] BLOCK_CODE = 16'h6B74;
   localparam logic [7:0] REVISION = 8'h03;
-  localparam logic [31:0] IDCODE = 32'h16B7_4001;
+  localparam logic [31:0] IDCODE = 32'h26B7_4001;
 
   // MEMORIES
   localparam int TRACE_MACROS = 9;

@@ -33,7 +33,7 @@ module kiewa_trg_tb;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE = 32'h16B7_4001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h26B7_4001;
 
   // TIMING RULES
   // Inputs are taken from the third rising edge after core_rst_n rises (two synchronizer stages).
