@@ -33,8 +33,20 @@ $(GATE_MUTANT_PE): rtl/pe.sv
 	test "$$(diff $< $@ | grep -c '^>')" = 1
 $(eval $(call gate_bench,mutant,$(patsubst rtl/pe.sv,$(GATE_MUTANT_PE),$(RTL_FILES))))
 
-check-gates-fails: $(GATE_DIR)/mutant/obj/Vkiewa_trg_tb
+# Bad input: a copy of the RTL in which the 64-bit macros' gates take test_mode as their test
+# enable, the control of releases 1.0 to 1.3, so that in test mode those macros are clocked
+# while idle. The bench's test-mode run must show it.
+GATE_MUTANT_MACRO = $(GATE_DIR)/macro_mutant/sram_256x64.sv
+$(GATE_MUTANT_MACRO): rtl/sram_256x64.sv
+	@mkdir -p $(@D)
+	sed 's/\.test_en(scan_en)/.test_en(kiewa_trg_tb.test_mode)/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 1
+$(eval $(call gate_bench,macro_mutant,$(patsubst rtl/sram_256x64.sv,$(GATE_MUTANT_MACRO),$(RTL_FILES))))
+
+check-gates-fails: $(GATE_DIR)/mutant/obj/Vkiewa_trg_tb $(GATE_DIR)/macro_mutant/obj/Vkiewa_trg_tb
 	scripts/expect_failure.sh "check_gates \+test=workload: .*u_active_gate" \
 	  python3 scripts/check_gates.py $< --logs $(GATE_DIR)/mutant/runs --runs +test=workload
+	scripts/expect_failure.sh "check_gates \+test=test_mode_resets: .*clock gate .*u_clock_gate" \
+	  python3 scripts/check_gates.py $(word 2,$^) --logs $(GATE_DIR)/macro_mutant/runs --runs +test=test_mode_resets
 
 .PHONY: check-gates check-gates-fails

@@ -47,7 +47,6 @@ module act_memory #(
   input  logic                     bist_cmp,
   input  logic [1:0]               bist_expect,
   input  logic                     bist_clear,
-  input  logic                     test_mode,
   output logic [3:0]               bist_fail,
 
   input  logic                     scan_en
@@ -130,7 +129,7 @@ module act_memory #(
         .bist_expect (bist_expect),
         .bist_clear  (bist_clear),
         .bist_fail   (bist_fail[2 * s + b]),
-        .test_mode   (test_mode)
+        .scan_en     (scan_en)
       );
     end
   end

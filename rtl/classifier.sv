@@ -39,7 +39,6 @@ module classifier #(
   input  logic             bist_cmp,
   input  logic [1:0]       bist_expect,
   input  logic             bist_clear,
-  input  logic             test_mode,
   output logic [9:0]       bist_fail,      // macros 9 to 18
 
   input  logic             scan_en
@@ -188,7 +187,6 @@ module classifier #(
     .bist_cmp      (bist_cmp),
     .bist_expect   (bist_expect),
     .bist_clear    (bist_clear),
-    .test_mode     (test_mode),
     .bist_fail     (bist_fail[5:0]),
     .scan_en       (scan_en)
   );
@@ -240,7 +238,6 @@ module classifier #(
     .bist_cmp      (bist_cmp),
     .bist_expect   (bist_expect),
     .bist_clear    (bist_clear),
-    .test_mode     (test_mode),
     .bist_fail     (bist_fail[9:6]),
     .scan_en       (scan_en)
   );

@@ -309,7 +309,7 @@ module kiewa_trg
     .cls_done           (cls_done),
     .cls_score          (cls_score),
     .cls_error          (cls_error),
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .bist_sel           (bist_sel),
     .bist_ce            (bist_ce),
     .bist_we            (bist_we),
@@ -352,7 +352,6 @@ module kiewa_trg
     .bist_cmp      (bist_cmp),
     .bist_expect   (bist_expect),
     .bist_clear    (bist_clear),
-    .test_mode     (test_mode),
     .bist_fail     (mbist_fail[MACRO_COUNT-1:FIRST_WEIGHT_MACRO]),
     .scan_en       (scan_en)
   );

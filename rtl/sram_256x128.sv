@@ -25,7 +25,7 @@ module sram_256x128 #(
   input  logic          bist_clear,
   output logic          bist_fail,
 
-  input  logic          test_mode
+  input  logic          scan_en
 );
 
   localparam int WIDTH = 128;
@@ -62,11 +62,13 @@ module sram_256x128 #(
     .macro_rdata (macro_rdata)
   );
 
-  // The macro is charged for every clock edge, so its clock runs only on an access.
+  // The macro is charged for every clock edge, so its clock runs only on an access. The gate
+  // opens for scan shift alone, so that in scan capture a macro takes the pulses only when its
+  // chip enable, loaded through the chains, is set.
   clock_gate u_clock_gate (
     .clk    (clk),
     .en     (macro_ce),
-    .test_en(test_mode),
+    .test_en(scan_en),
     .gclk   (macro_clk)
   );
 

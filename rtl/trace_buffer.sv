@@ -26,7 +26,7 @@ module trace_buffer (
   output logic [127:0] read_data,
 
   // MBIST collars
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         bist_sel,
   input  logic         bist_ce,
   input  logic         bist_we,
@@ -235,7 +235,7 @@ module trace_buffer (
         .bist_expect  (bist_expect),
         .bist_clear   (bist_clear),
         .bist_fail    (bist_fail[3 * p + b]),
-        .test_mode    (test_mode)
+        .scan_en      (scan_en)
       );
     end
 

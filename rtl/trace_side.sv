@@ -56,7 +56,7 @@ module trace_side (
   input  logic         cls_error,
 
   // MBIST
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         bist_sel,
   input  logic         bist_ce,
   input  logic         bist_we,
@@ -153,7 +153,7 @@ module trace_side (
     .read_accept          (read_accept),
     .read_valid           (read_valid),
     .read_data            (read_data),
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .bist_sel             (bist_sel),
     .bist_ce              (bist_ce),
     .bist_we              (bist_we),

@@ -35,7 +35,6 @@ module weight_memory #(
   input  logic                         bist_cmp,
   input  logic [1:0]                   bist_expect,
   input  logic                         bist_clear,
-  input  logic                         test_mode,
   output logic [5:0]                   bist_fail,
 
   input  logic                         scan_en
@@ -107,7 +106,7 @@ module weight_memory #(
       .bist_expect (bist_expect),
       .bist_clear  (bist_clear),
       .bist_fail   (bist_fail[i]),
-      .test_mode   (test_mode)
+      .scan_en     (scan_en)
     );
   end
 

@@ -26,7 +26,6 @@ module gate_watch (
 
   string gate;
   string name;
-  bit    macro;                         // an SRAM wrapper's gate, whose test enable is test_mode
   int    index;
   logic  open;
 
@@ -43,15 +42,15 @@ module gate_watch (
     gate = $sformatf("%m");
     gate = gate.substr(0, last_dot(gate) - 1);
     name = gate.substr(last_dot(gate) + 1, gate.len() - 1);
-    macro = name == "u_clock_gate";
     index = enroll(name);
   end
 
-  // The gate's own test_en pin is not used, so that a wrong one shows. scan_en and test_mode are
-  // taken from the bench and latched like the enable, since they change only while the clocks are low.
+  // The gate's own test_en pin is not used, so that a wrong one shows. Register and macro gates
+  // alike open for scan shift alone. scan_en is taken from the bench and latched like the enable,
+  // since it changes only while the clocks are low.
   always_latch begin
     if (!clk)
-      open = en || kiewa_trg_tb.scan_en || macro && kiewa_trg_tb.test_mode;
+      open = en || kiewa_trg_tb.scan_en;
   end
 
   always @(posedge clk) begin
