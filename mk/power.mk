@@ -171,6 +171,25 @@ mode-ir: capture-fill-fails $(foreach mode,$(POWER_MODES),$(POWER_DIR)/$(mode)/i
 	python3 scripts/mode_ir_report.py $(foreach mode,$(POWER_MODES),$(mode)=$(POWER_DIR)/$(mode)/ir) \
 	  --volts $(POWER_VOLTS) --table $(POWER_DIR)/modes.tsv
 
+# The capture's drop map with a random fill, at both sets of resistances: the worst places of each
+# rail with what lies there, a coarse map, and the macros' share of the capture power. It reads the
+# runs that mode-ir left and reruns none of them, so it fails where one is missing.
+DROP_MAP_RUNS = scan_capture scan_capture_signoff_sheets
+DROP_MAP      = $(POWER_DIR)/scan_capture_map.txt
+drop-map:
+	python3 scripts/drop_map.py $(foreach run,$(DROP_MAP_RUNS),$(run)=$(POWER_DIR)/$(run)/ir) \
+	  --power $(POWER_DIR)/scan_capture/power/instances.tsv --def $(POWER_DEF) --lef $(MACRO_LEFS) \
+	  --volts $(POWER_VOLTS) -o $(DROP_MAP)
+
+# A power table without the macros must fail, and so must a drop run without its feed points.
+drop-map-fails:
+	scripts/expect_failure.sh "drop_map: 19 macros without power" python3 scripts/drop_map.py \
+	  scan_capture=$(POWER_DIR)/scan_capture/ir --power tests/cases/power_breakdown.tsv --def $(POWER_DEF) \
+	  --lef $(MACRO_LEFS) -o $(POWER_DIR)/drop_map_case.txt
+	scripts/expect_failure.sh "drop_map: no tests/cases/mode_ir_over/VDD.loc" python3 scripts/drop_map.py \
+	  over=tests/cases/mode_ir_over --power $(POWER_DIR)/scan_capture/power/instances.tsv --def $(POWER_DEF) \
+	  --lef $(MACRO_LEFS) -o $(POWER_DIR)/drop_map_case.txt
+
 # A run whose drop is over the limit must fail, and so must a mode without a run, a rail that runs
 # past its time (the func drop in a folder of its own with a limit of 10 ms) and a rail that the grid
 # lacks.
@@ -244,4 +263,4 @@ power-breakdown-fails:
 	scripts/expect_failure.sh "power_breakdown: .*no unit" python3 scripts/power_breakdown.py \
 	  tests/cases/power_breakdown.tsv tests/cases/power_breakdown_unplaced.v -o $(BREAKDOWN_DIR)/unplaced.txt
 
-.PHONY: mode-ir mode-ir-fails capture-fill-fails power-breakdown power-breakdown-fails
+.PHONY: mode-ir mode-ir-fails capture-fill-fails drop-map drop-map-fails power-breakdown power-breakdown-fails

@@ -2,7 +2,7 @@ set script_dir [file dirname [info script]]
 source $script_dir/layout_common.tcl
 
 # A database is read by the router's own tool, a DEF by either.
-set database [env_or SPREAD_DATABASE build/kiewa_trg/3_place.odb]
+set database [env_or SPREAD_DATABASE build/kiewa_trg/final.odb]
 set report_path [env_or SPREAD_REPORT build/kiewa_trg/reports/array_spread.txt]
 if {[file extension $database] eq ".odb"} {
   read_db $database
@@ -337,6 +337,229 @@ item psum [expr {![llength $empty]}] \
   "[expr {[info exists trees(psum)] ? $trees(psum) : 0}] trees down the columns and \
 [expr {[info exists trees(accumulator)] ? $trees(accumulator) : 0}] into the accumulators, empty: [some $empty]"
 
+# WEIGHT PATH
+# From the read data pins of the weight macros (the 256 x 128 macros) forward through repeaters to
+# the next registers, four times: the channel registers, the first and the last tile stage, and
+# the PE weight registers. A net counts where it leads to a register of the next stage, so a
+# branch into other logic alone (MBIST compare, host read mux) is left out, while a net that also
+# feeds such logic counts with all its wire. Pairs are the macros taken two by two from west to east.
+set weight_stages {"macro to channel" "channel to first" "first to last" "last to PE"}
+
+# Repair drives two of the last stage's nets with CKINVDC inverters, which count as repeaters here.
+proc is_path_repeater {master_name} {
+  expr {[is_repeater $master_name] || [string match CKINVDC* $master_name]}
+}
+
+# Nets from a net forward through repeaters that lead to a register's data pin, and those registers
+proc path_hop {net} {
+  set nets {}
+  set registers {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[$load getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend registers $inst
+    } elseif {[is_path_repeater [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [path_hop [$output getNet]] branch_nets branch_registers
+          lappend nets {*}$branch_nets
+          lappend registers {*}$branch_registers
+        }
+      }
+    }
+  }
+  if {[llength $registers]} {
+    set nets [linsert $nets 0 $net]
+  }
+  list $nets $registers
+}
+
+proc outline_um {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}
+}
+
+set weight_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend weight_macros [list $inst [lindex [centre $inst] 0]]
+  }
+}
+set weight_macros [lmap entry [lsort -real -index 1 $weight_macros] {lindex $entry 0}]
+set pairs [expr {[llength $weight_macros] / 2}]
+set macro_boxes [lmap inst $weight_macros {$inst getBBox}]
+set faults {}
+if {![llength $weight_macros] || [llength $weight_macros] % 2} {
+  lappend faults "[llength $weight_macros] weight macros, not pairs"
+}
+
+# A pair's channel lies between its two macros, over their height.
+array set channel_box {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  lassign [outline_um [lindex $weight_macros [expr {2 * $pair}]]] - west_bottom west_right west_top
+  lassign [outline_um [lindex $weight_macros [expr {2 * $pair + 1}]]] east_left east_bottom - east_top
+  set channel_box($pair) [list $west_right [expr {min($west_bottom, $east_bottom)}] $east_left \
+    [expr {max($west_top, $east_top)}]]
+}
+
+set front {}
+set unconnected {}
+foreach inst $weight_macros {
+  set pair [expr {[lsearch $weight_macros $inst] / 2}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      dict incr unconnected $pair
+    } else {
+      lappend front $pair [$iterm getNet]
+    }
+  }
+}
+dict for {pair count} $unconnected {
+  lappend faults "pair $pair has $count macro outputs unconnected"
+}
+
+array set path_nets {}
+array set path_wire {}
+array set path_over {}
+array set layer_length {}
+array set stage_registers {}
+set seen {}
+set in_channel {}
+set unrouted 0
+set pe_weights {}
+set outside_pes {}
+set m6 [[$block getTech] findLayer M6]
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach stage {0 1 2 3} {
+  set next {}
+  set open {}
+  foreach {pair net} $front {
+    lassign [path_hop $net] nets registers
+    if {![llength $registers]} {
+      dict incr open $pair
+    }
+    foreach net $nets {
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      set key $stage,$pair
+      foreach name [list path_nets($key) path_wire($key) path_over($key)] {
+        if {![info exists $name]} {
+          set $name 0
+        }
+      }
+      incr path_nets($key)
+      set net_wire [$net getWire]
+      if {$net_wire eq "NULL" || [$net_wire getLength] == 0} {
+        incr unrouted
+        continue
+      }
+      incr path_wire($key) [$net_wire getLength]
+      $itr begin $net_wire
+      while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {![info exists layer_length($layer)]} {
+          set layer_length($layer) 0
+        }
+        incr layer_length($layer) [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        if {[$shape getTechLayer] ne $m6} {
+          continue
+        }
+        foreach box $macro_boxes {
+          set overlap_x [expr {min([$shape xMax], [$box xMax]) - max([$shape xMin], [$box xMin])}]
+          set overlap_y [expr {min([$shape yMax], [$box yMax]) - max([$shape yMin], [$box yMin])}]
+          if {$overlap_x > 0 && $overlap_y > 0} {
+            incr path_over($key) [expr {max($overlap_x, $overlap_y)}]
+          }
+        }
+      }
+    }
+    foreach register $registers {
+      set name [regsub -all {\[\d+\]} [plain_name $register] {[*]}]
+      dict incr stage_registers($stage) $name
+      lassign [centre $register] x y
+      lappend xs(weight$stage,$pair) $x
+      lappend ys(weight$stage,$pair) $y
+      if {$stage == 0} {
+        dict incr in_channel $pair [inside $x $y $channel_box($pair)]
+      }
+      if {$stage < 3} {
+        foreach output [$register getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next $pair [$output getNet]
+          }
+        }
+      } elseif {[lindex [owner_of $register] 0] eq "pe"} {
+        dict incr pe_weights [lrange [owner_of $register] 1 2]
+      } else {
+        lappend outside_pes [plain_name $register]
+      }
+    }
+  }
+  dict for {pair count} $open {
+    lappend faults "$count bits of pair $pair reach no register ([lindex $weight_stages $stage])"
+  }
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    if {![info exists path_nets($stage,$pair)]} {
+      lappend faults "pair $pair has no net [lindex $weight_stages $stage]"
+    }
+  }
+  set front $next
+}
+
+# Sum of a weight path figure over stages and pairs, and the same in um
+proc path_sum {array {stage *} {pair *}} {
+  upvar #0 $array values
+  set sum 0
+  foreach key [array names values $stage,$pair] {
+    incr sum $values($key)
+  }
+  return $sum
+}
+
+proc path_um {array {stage *} {pair *}} {
+  expr {double([path_sum $array $stage $pair]) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+set weight_nets [path_sum path_nets]
+if {$weight_nets > 0 && $unrouted == $weight_nets} {
+  lappend faults "no routed wire on its $weight_nets nets"
+} elseif {$unrouted} {
+  lappend faults "$unrouted of $weight_nets nets without routed wire"
+}
+set unfed {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    if {![dict exists $pe_weights [list $row $column]]} {
+      lappend unfed "($row, $column)"
+    }
+  }
+}
+if {[llength $unfed]} {
+  lappend faults "[llength $unfed] PEs without weight bits: [some $unfed]"
+}
+if {[llength $outside_pes]} {
+  lappend faults "[llength $outside_pes] registers after the last stage outside the PEs: [some $outside_pes]"
+}
+set weight_bits [tcl::mathop::+ 0 {*}[dict values $pe_weights]]
+item weight_path [expr {![llength $faults]}] [format \
+  "%d macros in %d pairs to %d weight bits in %d PEs, %d nets, routed wire %.0f um, M6 over the macros %.0f um%s" \
+  [llength $weight_macros] $pairs $weight_bits [dict size $pe_weights] $weight_nets [path_um path_wire] \
+  [path_um path_over] [expr {[llength $faults] ? "; [join $faults {; }]" : ""}]]
+
 # REPORT
 proc spread {group} {
   if {![info exists ::xs($group)]} {
@@ -431,6 +654,60 @@ foreach {label key} {"row broadcast" broadcast "partial sums down the columns" p
     "partial sums into the accumulators" accumulator "tile data from the weight registers" tile} {
   lappend lines [format "%-36s %5d trees, hpwl %s um, wire %s um" $label \
     [expr {[info exists trees($key)] ? $trees($key) : 0}] [length hpwl $key] [length wire $key]]
+}
+
+lappend lines [format "%-36s %5d nets,  wire %8.0f um, M6 over the weight macros %.0f um" \
+  "weight path, macro pins to PE weights" $weight_nets [path_um path_wire] [path_um path_over]]
+
+# Weight path by pair and stage
+lappend lines ""
+lappend lines "WEIGHT PATH, ROUTED WIRE IN UM  [join [lmap stage $weight_stages {format %17s $stage}] {}]            total   M6 over macros"
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set macros [lrange $weight_macros [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+  set label [format "pair %d, x %.1f to %.1f um" $pair [lindex [outline_um [lindex $macros 0]] 0] \
+    [lindex [outline_um [lindex $macros end]] 2]]
+  lappend lines [format "%-31s %s %16.0f %16.0f" $label \
+    [join [lmap stage {0 1 2 3} {format %17.0f [path_um path_wire $stage $pair]}] {}] \
+    [path_um path_wire * $pair] [path_um path_over * $pair]]
+}
+lappend lines [format "%-31s %s %16.0f %16.0f" "all pairs" \
+  [join [lmap stage {0 1 2 3} {format %17.0f [path_um path_wire $stage]}] {}] \
+  [path_um path_wire] [path_um path_over]]
+lappend lines [format "%-31s %s" "M6 over the weight macros" \
+  [join [lmap stage {0 1 2 3} {format %17.0f [path_um path_over $stage]}] {}]]
+lappend lines [format "%-31s %s %16d" "nets" \
+  [join [lmap stage {0 1 2 3} {format %17d [path_sum path_nets $stage]}] {}] $weight_nets]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set names [lmap inst [lrange $weight_macros [expr {2 * $pair}] [expr {2 * $pair + 1}]] {plain_name $inst}]
+  lappend lines "pair $pair: [join $names {, }]"
+}
+lappend lines ""
+lappend lines "WEIGHT PATH REGISTERS                     x10    x50    x90    y10    y50    y90"
+foreach stage {0 1 2 3} label {"channel registers" "first stage" "last stage" "PE weight registers"} {
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    lappend lines [format "%-20s pair %d %6d  %s" $label $pair \
+      [expr {[info exists xs(weight$stage,$pair)] ? [llength $xs(weight$stage,$pair)] : 0}] [spread weight$stage,$pair]]
+  }
+}
+lappend lines "channel registers in their pair's channel: [join [lmap {pair count} $in_channel {
+  format "pair %d %d of %d" $pair $count [llength $xs(weight0,$pair)]
+}] {, }]"
+foreach stage {0 1 2 3} {
+  set ends {}
+  if {[info exists stage_registers($stage)]} {
+    dict for {name count} $stage_registers($stage) {
+      lappend ends "$count $name"
+    }
+  }
+  lappend lines "[lindex $weight_stages $stage] ends at [some $ends]"
+}
+set layer_total [tcl::mathop::+ 0 {*}[lmap layer [array names layer_length] {set layer_length($layer)}]]
+if {$layer_total > 0} {
+  set shares [lmap layer [lsort -dictionary [array names layer_length]] {
+    format "%s %.1f%%" $layer [expr {100.0 * $layer_length($layer) / $layer_total}]
+  }]
+  lappend lines [format "layers of the weight path, from its wire shapes (%.0f um): %s" \
+    [expr {double($layer_total) / $dbu}] [join $shares {, }]]
 }
 
 # ROUTED WIRE

@@ -195,6 +195,7 @@ foreach clock [all_clocks] {
     }
     dict lappend classes "$class late" $arrival
     dict lappend classes "$class early" $early
+    lappend sink_rows($name) [list [get_full_name $pin] $branch $class $arrival $early]
   }
   if {[llength $unplaced]} {
     item ${name}_gated 0 "[llength $unplaced] register clock pins of $name not reached from a clock port ([some $unplaced]) at $corner in $mode"
@@ -241,6 +242,91 @@ item slew [expr {[llength $tree_pins] > 0 && [llength $over] == 0}] \
   [format "%d tree pins, worst %.1f ps at %s (at most %.0f), %d over%s at %s in %s" [llength $tree_pins] \
     $worst_slew $worst_pin $slew_limit [llength $over] \
     [expr {[llength $over] ? " ([some $over])" : ""}] $corner $mode]
+
+# BRANCHES AND CROSSINGS
+# Not items, and only on request (CLOCK_BRANCHES=1), for comparing trees between layouts: each
+# clock's classes and each group of its branches with their insertion and own skew, and the clock
+# pins at both ends of the worst setup paths between axi_clk and core_clk. A group is one gate
+# name without its indices, or for free sinks the unit that holds the register.
+proc arrival_text {rows} {
+  set late [lmap row $rows {lindex $row 3}]
+  set early [lmap row $rows {lindex $row 4}]
+  format "late %.1f/%.1f/%.1f, early %.1f/%.1f/%.1f, skew %.1f" [tcl::mathfunc::min {*}$late] \
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::max {*}$late] \
+    [tcl::mathfunc::min {*}$early] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] \
+    [tcl::mathfunc::max {*}$early] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+}
+
+proc group_name {name} {
+  regsub -all {\[\d+\]} [string map {\\ {}} $name] {[*]}
+}
+
+if {[env_or CLOCK_BRANCHES 0]} {
+  foreach name [lsort [array names sink_rows]] {
+    set by_class {}
+    set by_group {}
+    set gates_of {}
+    foreach row $sink_rows($name) {
+      lassign $row pin branch class
+      dict lappend by_class $class $row
+      if {$branch eq "free"} {
+        set parts [split [group_name [regsub {/[^/]*$} $pin {}]] .]
+        if {[llength $parts] == 1} {
+          set group "free, top level"
+        } else {
+          set group "free, [join [lrange $parts 0 [expr {min(1, [llength $parts] - 2)}]] .]"
+        }
+      } else {
+        set group [group_name $branch]
+        dict set gates_of $group $branch 1
+      }
+      dict lappend by_group $group $row
+    }
+    lappend notes "$name insertion in ps (min/mean/max) and skew by class and branch at $corner in $mode, [llength $sink_rows($name)] sinks"
+    dict for {class rows} $by_class {
+      lappend notes [format "  class %-24s %6d sinks, %s" $class [llength $rows] [arrival_text $rows]]
+    }
+    set groups [lsort -real -decreasing -index 1 [lmap {group rows} $by_group {
+      list $group [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]]
+    }]]
+    foreach entry $groups {
+      set group [lindex $entry 0]
+      set rows [dict get $by_group $group]
+      set gates [expr {[dict exists $gates_of $group] ? [dict size [dict get $gates_of $group]] : 0}]
+      lappend notes [format "  branch %s, %d gates, %d sinks, %s" $group $gates [llength $rows] [arrival_text $rows]]
+    }
+  }
+
+  set crossings {}
+  set clock_names [lmap clock [all_clocks] {get_name $clock}]
+  if {"axi_clk" in $clock_names && "core_clk" in $clock_names} {
+    foreach {from to} {axi_clk core_clk core_clk axi_clk} {
+      foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+          -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_cells -of_objects [get_property $path_end startpoint]]
+        set end [get_cells -of_objects [get_property $path_end endpoint]]
+        lappend crossings [list [get_property $path_end slack] $from $to $start $end]
+      }
+    }
+  }
+  set shown {}
+  foreach crossing [lsort -real -index 0 $crossings] {
+    lassign $crossing slack from to start end
+    set key "[group_name [get_full_name $start]] [group_name [get_full_name $end]]"
+    if {[dict exists $shown $key] || [dict size $shown] >= [env_or CROSSING_PATHS 6]} {
+      continue
+    }
+    dict set shown $key 1
+    set launch_pin [get_pins -of_objects $start -filter "lib_pin_name == CLK"]
+    set capture_pin [get_pins -of_objects $end -filter "lib_pin_name == CLK"]
+    set launch [get_property $launch_pin arrival_max_rise]
+    set capture [get_property $capture_pin arrival_min_rise]
+    lappend notes [format "crossing %s to %s, setup slack %.1f ps: %s %s late %.1f ps, %s %s early %.1f (late %.1f) ps,\
+      capture early less launch late %.1f ps, at %s in %s" $from $to $slack [get_full_name $launch_pin] $from $launch \
+      [get_full_name $capture_pin] $to $capture [get_property $capture_pin arrival_max_rise] [expr {$capture - $launch}] \
+      $corner $mode]
+  }
+}
 
 # DERATE ON THE TREE
 # Not an item: each clock's skew again with the 5% derate taken off the clock network, to show
