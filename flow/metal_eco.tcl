@@ -5,11 +5,27 @@
 #
 # The change list is plain text, one statement a line, with comments from # to the end of
 # the line. Names are the database's, with or without the backslashes before brackets.
+# Synthesis and layout number their own nets and cells afresh on every new base (_012345_,
+# net12345, hold12345, clknet_*), so a list names registers, ports and spare types only, and
+# finds the rest with the queries 'net ... after', 'net ... root of', 'loads' and 'cell'.
 #   use NAME TYPE near INSTANCE         the nearest free spare of TYPE (a master such as
 #                                       INVx1_ASAP7_75t_R or INVx1, or a function such as INV,
 #                                       NAND2, SDFH, ICG) to INSTANCE, called NAME on later lines
+#   cell NAME TYPE on NET               the one cell of TYPE with an input on NET or behind the
+#                                       buffers that NET drives, called NAME on later lines
 #   net NAME                            a new net
 #   net NAME of INSTANCE/PIN            the net that is on that pin now, called NAME on later lines
+#   net NAME after INSTANCE/PIN         the net that carries the functional loads of that output
+#                                       pin, past the hold and slew buffers between them; fails
+#                                       unless one net carries them all
+#   net NAME root of INSTANCE/PIN       the net after the root buffer of the clock tree on that
+#                                       clock pin, found up the tree through its buffers and
+#                                       clock gates
+#   loads NAME of NET                   the functional loads of NET as a group: every cell input
+#                                       on it but the chain loads (SI of a scan flop, D of a
+#                                       lockup latch) and the buffers that lead to chain loads
+#                                       only; 'disconnect' and 'connect' take NAME in place of
+#                                       INSTANCE/PIN and act on each pin (ports stay on NET)
 #   disconnect INSTANCE/PIN             takes the pin off its net
 #   disconnect INSTANCE/PIN from NET    the same, and fails unless the pin is on NET
 #   connect INSTANCE/PIN NET            puts the pin on NET (a NAME from above or a net of the
@@ -67,9 +83,18 @@ foreach line [split [read $file] \n] {
       set valid [expr {$count == 5 && [lindex $words 3] eq "near"}]
       set form "use NAME TYPE near INSTANCE"
     }
+    cell {
+      set valid [expr {$count == 5 && [lindex $words 3] eq "on"}]
+      set form "cell NAME TYPE on NET"
+    }
     net {
-      set valid [expr {$count == 2 || ($count == 4 && [lindex $words 2] eq "of")}]
-      set form "net NAME, or net NAME of INSTANCE/PIN"
+      set valid [expr {$count == 2 || ($count == 4 && [lindex $words 2] in {of after}) ||
+        ($count == 5 && [lrange $words 2 3] eq {root of})}]
+      set form "net NAME, or net NAME of|after|root of INSTANCE/PIN"
+    }
+    loads {
+      set valid [expr {$count == 4 && [lindex $words 2] eq "of"}]
+      set form "loads NAME of NET"
     }
     disconnect {
       set valid [expr {$count == 2 || ($count == 4 && [lindex $words 2] eq "from")}]
@@ -207,6 +232,8 @@ set nets {}
 set used {}
 set spare_of {}
 set former_names {}
+set groups {}
+set queries {}
 
 proc find_instance {name} {
   global cells former_names block
@@ -259,13 +286,28 @@ proc find_pin {where text} {
   return $iterm
 }
 
+proc found_by_query {name text} {
+  global queries
+  lappend queries [list $name $text]
+  puts "metal_eco: $name is $text"
+}
+
+# A group of 'loads', or one INSTANCE/PIN
+proc find_pins {where text} {
+  global groups
+  if {[dict exists $groups $text]} {
+    return [dict get $groups $text]
+  }
+  return [list [find_pin $where $text]]
+}
+
 proc pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 proc check_new_name {where name} {
-  global cells nets block
-  if {[dict exists $cells $name] || [dict exists $nets $name]} {
+  global cells nets groups block
+  if {[dict exists $cells $name] || [dict exists $nets $name] || [dict exists $groups $name]} {
     eco_fail "$where: $name is named twice"
   }
   if {[$block findInst $name] ne "NULL"} {
@@ -323,6 +365,12 @@ proc signal_input {inst} {
   return NULL
 }
 
+proc is_chain_load {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  return [expr {($pin eq "SI" && [is_scan_flop $inst]) || ($pin eq "D" && [is_lockup_latch $inst])}]
+}
+
 # Chain loads of a net, through the hold, slew and port buffers between two chain elements.
 # Returns the loads (pin ITERM or port BTERM) and the buffers passed. Functional loads on the
 # way are passed by.
@@ -337,8 +385,7 @@ proc chain_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {($pin eq "SI" && [is_scan_flop $inst]) || ($pin eq "D" && [is_lockup_latch $inst])} {
+      if {[is_chain_load $iterm]} {
         lappend loads [list pin $iterm]
       } elseif {[is_buffer $inst]} {
         lappend buffers [$inst getName]
@@ -363,10 +410,69 @@ proc load_name {load} {
   return [expr {$kind eq "pin" ? [pin_name $object] : "port [$object getName]"}]
 }
 
+# Functional loads of a net, past its hold and slew buffers: cell inputs other than buffers
+# and chain loads, and output ports other than scan_out. Returns each load with its net.
+proc functional_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [is_chain_load $iterm]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![is_buffer $inst]} {
+        lappend loads [list [pin_name $iterm] $net]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+        lappend loads [list "port [$bterm getName]" $net]
+      }
+    }
+  }
+  return $loads
+}
+
+# Cells with an input on a net or behind the buffers that it drives
+proc cells_on {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst ni $found} {
+        lappend found $inst
+      }
+      if {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # The root of a clock net: drivers are followed up through buffers, inverters and clock
-# gates to the clock mux output or the port. Returns the root and the gates passed.
+# gates to the clock mux output or the port. Returns the root, the gates passed and the net
+# after the highest clock-tree buffer (clkbuf_*) on the way.
 proc clock_root {net} {
   set gates {}
+  set tree_root NULL
   for {set depth 0} {$depth < 100} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -376,10 +482,14 @@ proc clock_root {net} {
     }
     if {$driver eq "NULL"} {
       set ports [lmap bterm [$net getBTerms] {$bterm getName}]
-      return [list [expr {[llength $ports] ? "port [lindex $ports 0]" : "undriven net [$net getName]"}] $gates]
+      return [list [expr {[llength $ports] ? "port [lindex $ports 0]" : "undriven net [$net getName]"}] $gates \
+        $tree_root]
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]]} {
+      set tree_root $net
+    }
     if {[is_buffer $inst] || [string match INV* $master]} {
       set input [signal_input $inst]
     } elseif {[string match ICG* $master]} {
@@ -393,7 +503,7 @@ proc clock_root {net} {
     }
     set net [$input getNet]
   }
-  return [list "[pin_name $driver] (net [$net getName])" $gates]
+  return [list "[pin_name $driver] (net [$net getName])" $gates $tree_root]
 }
 
 # A used spare, by the name of its 'use' line or by its database name, old or new
@@ -498,75 +608,160 @@ foreach statement $statements {
       dict set used [$best getName] [list $name $type [$anchor getName] $best_distance $best]
       dict set spare_of $best [$best getName]
     }
-    net {
-      lassign $words name - pin
+    cell {
+      lassign $words name type - net_name
       check_new_name $where $name
-      if {$pin eq ""} {
+      set net [find_net $net_name]
+      if {$net eq "NULL"} {
+        eco_fail "$where: no net $net_name"
+      }
+      set found {}
+      foreach inst [cells_on $net] {
+        if {[string toupper $type] in [master_types [[$inst getMaster] getName]]} {
+          lappend found $inst
+        }
+      }
+      if {[llength $found] != 1} {
+        set names [expr {[llength $found] ? [join [lmap inst $found {$inst getName}] {, }] : "none"}]
+        eco_fail "$where: $net_name needs exactly one cell of type $type on it or behind its buffers, found $names"
+      }
+      set inst [lindex $found 0]
+      dict set cells $name $inst
+      found_by_query $name "[$inst getName] ([[$inst getMaster] getName]), $type on $net_name"
+    }
+    net {
+      set name [lindex $words 0]
+      set pin [lindex $words end]
+      check_new_name $where $name
+      if {[llength $words] == 1} {
         if {[find_net $name] ne "NULL"} {
           eco_fail "$where: net $name exists already"
         }
         set net [odb::dbNet_create $block $name]
         lappend created $name
       } else {
-        set net [[find_pin $where $pin] getNet]
+        set iterm [find_pin $where $pin]
+        set net [$iterm getNet]
         if {$net eq "NULL"} {
           eco_fail "$where: $pin is on no net"
         }
       }
+      switch -- [lindex $words 1] {
+        after {
+          if {![$iterm isOutputSignal]} {
+            eco_fail "$where: [pin_name $iterm] is not an output"
+          }
+          set carriers {}
+          foreach load [functional_loads $net] {
+            dict set carriers [[lindex $load 1] getName] [lindex $load 1]
+          }
+          if {[dict size $carriers] != 1} {
+            set found [expr {[dict size $carriers] ? "on [dict size $carriers] nets ([join [dict keys $carriers] {, }])" : "nowhere"}]
+            eco_fail "$where: [pin_name $iterm] needs its functional loads on one net, found them $found"
+          }
+          set net [lindex [dict values $carriers] 0]
+          found_by_query $name "[$net getName], after [pin_name $iterm]"
+        }
+        root {
+          if {![is_clock_pin $iterm] || ![$iterm isInputSignal]} {
+            eco_fail "$where: [pin_name $iterm] is not a clock input"
+          }
+          set net [lindex [clock_root $net] 2]
+          if {$net eq "NULL"} {
+            eco_fail "$where: no clock-tree buffer (clkbuf_*) drives the clock of [pin_name $iterm]"
+          }
+          found_by_query $name "[$net getName], root of the tree on [pin_name $iterm]"
+        }
+      }
       dict set nets $name $net
+    }
+    loads {
+      lassign $words name - net_name
+      check_new_name $where $name
+      set net [find_net $net_name]
+      if {$net eq "NULL"} {
+        eco_fail "$where: no net $net_name"
+      }
+      set members {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [is_chain_load $iterm]} {
+          continue
+        }
+        # A buffer belongs to the group when functional loads lie behind it.
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          set reach {}
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend reach {*}[functional_loads [$output getNet]]
+            }
+          }
+          if {[llength $reach] == 0} {
+            continue
+          }
+        }
+        lappend members $iterm
+      }
+      if {[llength $members] == 0} {
+        eco_fail "$where: $net_name has no functional load"
+      }
+      dict set groups $name $members
+      found_by_query $name "the functional loads of $net_name ([llength $members]): [join [lmap iterm $members {pin_name $iterm}] {, }]"
     }
     disconnect {
       lassign $words pin - expected_name
-      set iterm [find_pin $where $pin]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        eco_fail "$where: [pin_name $iterm] is on no net"
-      }
-      if {$expected_name ne ""} {
-        set expected [find_net $expected_name]
-        if {$expected eq "NULL"} {
-          eco_fail "$where: no net $expected_name"
+      foreach iterm [find_pins $where $pin] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          eco_fail "$where: [pin_name $iterm] is on no net"
         }
-        if {$expected ne $net} {
-          eco_fail "$where: [pin_name $iterm] is on net [$net getName], not on $expected_name"
+        if {$expected_name ne ""} {
+          set expected [find_net $expected_name]
+          if {$expected eq "NULL"} {
+            eco_fail "$where: no net $expected_name"
+          }
+          if {$expected ne $net} {
+            eco_fail "$where: [pin_name $iterm] is on net [$net getName], not on $expected_name"
+          }
         }
-      }
-      dict set touched [$net getName] $net
-      lift_dont_touch [$iterm getInst] $net
-      $iterm disconnect
-      if {[$iterm isInputSignal]} {
-        dict set opened $iterm 1
+        dict set touched [$net getName] $net
+        lift_dont_touch [$iterm getInst] $net
+        $iterm disconnect
+        if {[$iterm isInputSignal]} {
+          dict set opened $iterm 1
+        }
       }
     }
     connect {
       lassign $words pin net_name
-      set iterm [find_pin $where $pin]
-      if {[is_clock_pin $iterm]} {
-        eco_fail "$where: [pin_name $iterm] is a clock pin; join it to a leaf net of its clock tree with 'clock'"
-      }
-      set net [find_net $net_name]
-      if {$net eq "NULL"} {
-        eco_fail "$where: no net $net_name (a new one needs 'net $net_name')"
-      }
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        eco_fail "$where: $net_name is a supply net"
-      }
-      set current [$iterm getNet]
-      if {$current ne "NULL"} {
-        if {!([$iterm isInputSignal] && [is_tie_net $current])} {
-          eco_fail "$where: [pin_name $iterm] is on net [$current getName]; disconnect it first"
+      foreach iterm [find_pins $where $pin] {
+        if {[is_clock_pin $iterm]} {
+          eco_fail "$where: [pin_name $iterm] is a clock pin; join it to a leaf net of its clock tree with 'clock'"
         }
-        dict set touched [$current getName] $current
-        lift_dont_touch [$iterm getInst] $current
-        $iterm disconnect
+        set net [find_net $net_name]
+        if {$net eq "NULL"} {
+          eco_fail "$where: no net $net_name (a new one needs 'net $net_name')"
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+          eco_fail "$where: $net_name is a supply net"
+        }
+        set current [$iterm getNet]
+        if {$current ne "NULL"} {
+          if {!([$iterm isInputSignal] && [is_tie_net $current])} {
+            eco_fail "$where: [pin_name $iterm] is on net [$current getName]; disconnect it first"
+          }
+          dict set touched [$current getName] $current
+          lift_dont_touch [$iterm getInst] $current
+          $iterm disconnect
+        }
+        if {[$iterm isOutputSignal] && [llength [net_drivers $net]] > 0} {
+          eco_fail "$where: $net_name is driven by [join [net_drivers $net] {, }] already"
+        }
+        lift_dont_touch [$iterm getInst] $net
+        $iterm connect $net
+        dict set touched [$net getName] $net
+        dict unset opened $iterm
       }
-      if {[$iterm isOutputSignal] && [llength [net_drivers $net]] > 0} {
-        eco_fail "$where: $net_name is driven by [join [net_drivers $net] {, }] already"
-      }
-      lift_dont_touch [$iterm getInst] $net
-      $iterm connect $net
-      dict set touched [$net getName] $net
-      dict unset opened $iterm
     }
     clock {
       lassign $words pin net_name
@@ -872,6 +1067,11 @@ proc spare_label {inst} {
   return [lindex [dict get $used [dict get $spare_of $inst]] 0]
 }
 
+lappend lines "" "names found by query     [llength $queries]"
+foreach query $queries {
+  lassign $query name text
+  lappend lines [format "  %-16s %s" $name $text]
+}
 lappend lines "" "clock joins              [llength $clock_joins]"
 foreach join $clock_joins {
   lassign $join inst pin net driver distance registers root gates
