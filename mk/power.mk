@@ -150,8 +150,9 @@ $(eval $(call mode_power,scan_capture_lowpower))
 $(eval $(call drop_run,scan_shift,$(POWER_DIR)/scan_shift/power/instances.tsv,))
 $(eval $(call drop_run,scan_capture,$(POWER_DIR)/scan_capture/power/instances.tsv,))
 
-# Test mode opens every macro's clock gate, so each macro is clocked on both capture pulses. The
-# Liberty's clock energy then gives about 3.9 mW a macro, three times the specification's estimate.
+# The specification's estimate is given to every macro, whether its chip enable was loaded set or
+# not, so this run bounds the capture from above. A macro clocked on both pulses takes about 3.9 mW
+# by the Liberty's clock energy, three times the estimate.
 $(eval $(call drop_run,scan_capture_estimates,$(POWER_DIR)/scan_capture/power/instances.tsv,$(MACRO_ACCESS_MW)))
 
 # The same capture with the sheet and cut resistances that the sign-off's drop analysis reads
