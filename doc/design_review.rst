@@ -1,7 +1,7 @@
 kiewa-trg design review
 =======================
 
-Before design work the specification was reviewed against the requirements alone. Each pass looked for one kind of failure (ordinary operation, limits and mode changes, budgets), and every finding was worked through as a concrete case. The rows R1 to R16 are that review. The rows S1 to S5 come from a second reading of the specification, in which the cases were worked by hand with no run. The rows G1 to G3 are the review of the register clock gating of release 1.1, made on the first gated RTL (commit 3032fbe) and its flow run, with the cases worked through the RTL, the constraints and the routed layout. The rows E1 to E4 are the review of the spare cells and the metal-only ECO stage of release 1.2, worked through the first layout with spares and the ECO trial. The rows F1 to F9 are the review of the plan for the forced candidate of release 1.3, made in metal on the base layers of 1.2, worked through the plan, the RTL of 1.2 and its layout before the change list was written. Every fix below is in the specification, and the last column names the testbench run or flow run that covers it.
+Before design work the specification was reviewed against the requirements alone. Each pass looked for one kind of failure (ordinary operation, limits and mode changes, budgets), and every finding was worked through as a concrete case. The rows R1 to R16 are that review. The rows S1 to S5 come from a second reading of the specification, in which the cases were worked by hand with no run. The rows G1 to G3 are the review of the register clock gating of release 1.1, made on the first gated RTL (commit 3032fbe) and its flow run, with the cases worked through the RTL, the constraints and the routed layout. The rows E1 to E4 are the review of the spare cells and the metal-only ECO stage of release 1.2, worked through the first layout with spares and the ECO trial. The rows F1 to F9 are the review of the plan for the forced candidate of release 1.3, made in metal on the base layers of 1.2, worked through the plan, the RTL of 1.2 and its layout before the change list was written. The rows H1 to H9 are the review of the plan for release 2.0, a new base at 62% with the function of 1.3 in the RTL, worked through the plan, the RTL of 1.3 and its layout. Rows H2, H4, H7 and H8 concern the layout of 2.0, the second step of that release, and are covered by that step's runs. Every fix below is in the specification, and the last column names the testbench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,48 @@ Before design work the specification was reviewed against the requirements alone
      - minor
      - The ID register's revision field becomes 3, in metal.
      - bench run axi (ID reads 0x6B740C03); the rtl check on the changed netlist
+   * - H1
+     - The sign-off's lock held 1.3's patched testbench while tb/ at 1.3's commit is 1.2's testbench, and the patched one exists only under build/, so the lock check of a sign-off of 1.3 or 1.2 from its own commit fails.
+     - serious
+     - The lock holds the files of the step under way, and a later job on a 1.x release takes that release's lock. The testbench is locked only after the step that folds it into tb/ has landed.
+     - the lock check in the sign-off of each step (runs/25-rtl-2.0)
+   * - H2
+     - At 12,836 um2 of cells the plan's formula rounds to a die 313 to 317 um wide. At 315.2 um the 50 um bump grid holds six columns, not seven (count = floor((W - 16) / 50) + 1), and the east and west strips lie 32.6 um from a bump column. A later cut of 0.2% of the cells on the fixed die leaves the floorplan check's band.
+     - serious
+     - The die is at least 316 um wide, the core at least 155 um tall, the width holds the north row, and the rounding lands in 61.5 to 62.5%. The outline is fixed after the last RTL change for area.
+     - step 2: the floorplan check on the new die, the bump count in the grid report, the drop in every mode
+   * - H3
+     - The plan placed the weight pairs as if each pair loaded some columns. The RTL maps macro i to bytes 16i to 16i+15 and byte 12k+c to row k and column c, so each pair feeds rows across all columns. The tile-data figure counts only the last stage into the PEs, so holding each last stage at its column would halve it with no macro moved while the wire from the channel to the last stage grows by as much.
+     - serious
+     - The pairs are placed by the rows that they feed, and the target is the whole weight path, from the macros' Q pins to the PE registers, with its M6 wire over the macros, at least 20% below 1.3's.
+     - the whole-path measure of make array-spread with its bad input, on 1.3's layout (runs/24-baselines-1.3) and in step 2 on 2.0's
+   * - H4
+     - Pairs between the two halves of the array add three gaps to a north row that already fills 317 um of core, so the array halves would lose about 12% of width and the fences would start near 64%.
+     - minor
+     - The north row is the binding width, and the arrangement that keeps it (the array between the pairs, two west and one east) comes first.
+     - step 2: the floorplan check and the array region's fill after placement
+   * - H5
+     - A new base restitches all 20,994 scan flops, but the IDCODE stayed 0x16B7_4001, so a tester could not tell 2.0's pattern set from 1.3's, and the testbench checked that value.
+     - minor
+     - The IDCODE moves to version 2 (0x26B7_4001) in the RTL and the testbench before the testbench is locked, and the ID register keeps revision 3.
+     - bench runs resets (IDCODE after trst_n, after the resets and after the scan excursion) and mbist (after trst_n, after Test-Logic-Reset by tms and after BYPASS); the idcode of the chain description
+   * - H6
+     - The ECO stage's bad change lists and its trial list named 1.2's nets and instances (clock leaves, hold buffers, numbered nets), which a new netlist renames, so metal-eco-fails would fail for the wrong reason, and CI called CHANGE=force targets whose files leave main.
+     - minor
+     - The lists find their objects by query on the base, and CI drops the steps of the 1.3 change.
+     - make metal-eco-fails in CI on the folded base; make signoff-eco of the trial on the layout of this step (runs/25-rtl-2.0)
+   * - H7
+     - Nothing showed that 2.0's base rebuilds to the same final DEF, which the next metal change's base check needs.
+     - minor
+     - The release run's final DEF must equal the recording run's, and its SHA-256 is recorded as the base of the next change.
+     - step 2: the release run from a clean checkout
+   * - H8
+     - The plan's 3.4% area saving compared the unrounded core with 1.3's rounded core.
+     - minor
+     - About 3.3%, on the rounded die of H2.
+     - step 2: the floorplan stage's summary
+   * - H9
+     - Moving bump rows or their phase trades the south strip against the north, or VDD against VSS. The capture drop's cause is that test_mode held all 19 macro clock gates open, so each macro took both capture pulses at about 3.9 mW.
+     - minor
+     - The macro gates take scan_en as their test enable and follow their chip enables in scan capture, as the register gates do. The bottom row's VDD and VSS bump count is weighed against the current map in step 2.
+     - make mode-ir with a random fill on this step's layout (runs/25-rtl-2.0) and on 2.0's; make check-gates and its bad input with the old macro gate control

@@ -135,7 +135,7 @@ A register bank that loads on a common enable takes its clock through a ``clock_
 
 The array's clocks stop while the classifier is idle, which is its usual state while the trace buffer records. They run on for 31 cycles after busy falls, longer than the 20 cycles from the last tap read to the last write-back commit, so every control bit has left the pipelines before they stop. An assertion in the classifier checks that the control pipes are empty whenever the array is stopped. The tile stages load only in the cycle that a tile read reaches them, so a host read of the channel register no longer passes through them. The synchronous resets of gated banks open their gate while the reset is asserted.
 
-The test enable of every register gate is scan_en, so each chain shifts with every gate open. In capture the gates follow their functional enables, whose registers are on the chains, so at-speed capture tests the gates and their enable logic. The macro gates keep test_mode as their test enable, as before. A gate's enable is timed at SS against the gate's own clock arrival, which is earlier than its registers' by the delay of the gate and its branch. The deepest enable is the AXI address comparison, which has a whole AXI period.
+The test enable of every register gate is scan_en, so each chain shifts with every gate open. In capture the gates follow their functional enables, whose registers are on the chains, so at-speed capture tests the gates and their enable logic. The macro gates take scan_en as their test enable as well, so a macro is clocked in capture only when its chip enable, loaded through the chains, is set. Up to release 1.3 test_mode held the 19 macro gates open, and every macro took both capture pulses at about 3.9 mW each with the Liberty's power, which was the cause of the capture drop over 2.4% with a random fill. Section Test gives the control of every gate in each mode. A gate's enable is timed at SS against the gate's own clock arrival, which is earlier than its registers' by the delay of the gate and its branch. The deepest enable is the AXI address comparison, which has a whole AXI period.
 
 Units and pipeline
 ------------------
@@ -507,7 +507,7 @@ At most 28% of cells may be SLVT, about 29,400 of the 105,178 placed. The array 
 Scan chains
 ~~~~~~~~~~~
 
-There are 16 chains, stitched by placement and ordered again along the built clock tree, with lengths within 2% of each other. The plan counted about 900 flops a chain, and the layouts of releases 1.1 and 1.2 hold 20,992 scan flops, 1,312 a chain, so a shift takes about 13 us at 100 MHz. Release 1.3 adds its two flops to chain 3, which then has 1,314.
+There are 16 chains, stitched by placement and ordered again along the built clock tree, with lengths within 2% of each other. The plan counted about 900 flops a chain, and the layouts of releases 1.1 and 1.2 hold 20,992 scan flops, 1,312 a chain, so a shift takes about 13 us at 100 MHz. Release 1.3 added its two flops to chain 3, which then had 1,314. With the forced candidate in the RTL the 20,994 scan flops are stitched by the flow, and the layout of main holds 14 chains of 1,312 flops and two of 1,313 (runs/25-rtl-2.0).
 
 Test
 ----
@@ -517,6 +517,23 @@ Test
 - MBIST runs March C- with a solid and a checkerboard background on all 19 macros in parallel at core speed, 5,120 cycles plus pipeline, well under the limit of 30,000. The TAP instructions and registers are given in *kiewa-trg interface*, section TAP and MBIST. Only done crosses to tck through a synchronizer, and it rises at least 32 core cycles after the last compare.
 - A four-state simulation shows that no control output is unknown after reset, with tck stopped.
 - A scan shift simulation flushes every chain on the final netlist with the scan_en protocol asserted, and MBIST runs on the final netlist with the project's macro model and an injected fault.
+- The JTAG IDCODE is 0x26B7_4001, version 2, since release 2.0 has new chains and a tester selects its pattern set by the IDCODE. Releases 1.0 to 1.3 read version 1. The chain description names the IDCODE and the ID register's revision.
+
+Every clock gate takes scan_en as its test enable, so the gates are controlled by mode as follows:
+
+=============  ===========================================  ===========================================
+mode           register gates                               macro gates
+=============  ===========================================  ===========================================
+func           follow their enables                         follow the macro's chip enable
+scan_shift     held open by scan_en                         held open by scan_en
+scan_capture   follow their enables, loaded through the     follow the chip enable, whose registers are
+               chains                                       loaded through the chains
+mbist          follow their enables                         follow the collar's chip enable, which the
+                                                            controller sets on every macro in each step
+                                                            of the march at core speed
+=============  ===========================================  ===========================================
+
+In scan_capture the sign-off's timing still sees an edge at every macro clock pin, because scan_en is 0 there and the gate's enable is not constant. In scan_shift the gate's SE is held at 1, so our own timing sessions put scan_en's constant on the loads of its tree and leave the gate SE pins free (section Clock gating). ``make check-gates`` runs the testbench with a watch on every gate of the RTL and fails when a gated clock rises while its enable and scan_en are low.
 
 The self-checking testbench is written from *kiewa-trg interface* and compares against the reference model.
 
@@ -537,37 +554,22 @@ fullscale              full-scale inputs at Cin x 8 = 512 products
 descriptors            padding at both ends, Cin = 1 refused
 =====================  =============================================================
 
-Release 1.3: forced candidate in metal
---------------------------------------
+Forced candidate
+----------------
 
-Release 1.3 lets software raise a candidate without energy, so that stations can record minimum-bias windows at a rate they set, to measure the noise baseline and the classifier's rejection of noise. The function is in *kiewa-trg interface*, sections AXI register map and Forced candidate. The base layers of release 1.2 are frozen, so the change is made in metal alone, with the spare cells that 1.2 put in.
+Software can raise a candidate without energy, so that stations record minimum-bias windows at a rate they set, to measure the noise baseline and the classifier's rejection of noise. The function is in *kiewa-trg interface*, sections AXI register map and Forced candidate. It came in release 1.3 as a metal-only change on the base layers of release 1.2, and is part of the RTL from release 2.0.
 
-Logic
-~~~~~
-
-The change adds two registers and a few gates, each a spare cell:
-
-- ``force_request`` on axi_clk is set for one cycle by an applied CTRL write with strobe 0 and bit 2 at 1. Its set term is the enable of CTRL bits 1:0 and write data bit 2, so the force follows the write's application exactly as those bits do. axi_clk runs free, so the register has an edge in the cycle after the write. It is cleared by the configuration reset through the same term.
+- ``force_request`` on axi_clk is set for one cycle by an applied CTRL write with strobe 0 and bit 2 at 1. Its set term is the enable of CTRL bits 1:0 and write data bit 2, so the force follows the write's application exactly as those bits do. It is cleared by the configuration reset through the same term.
 - ``force_seen`` on core_clk holds force_request one core cycle later and is cleared by the core reset. axi_clk is core_clk divided by two with rising edges aligned, so force_request is high for two core cycles, and force_request and not force_seen is high for the first of them.
-- An AO22 cell ORs that term, behind the core reset, into the D input of the coincidence stage's candidate register. candidate_pol is not changed, so a forced candidate alone carries trig_pol 0.
-- A second AO22 cell ORs the ID register's select into one term of read data bit 1, which makes the revision field 3.
+- That term is ORed, behind the core reset, into the coincidence stage's candidate register. candidate_pol is not changed, so a forced candidate alone carries trig_pol 0.
+- The ID register's revision field reads 3.
 
-The path from force_request to the coincidence stage crosses from axi_clk to core_clk in one core cycle. At the fast corner the core_clk leaves arrive about 58 ps after the axi_clk leaves, so without delay the path missed hold by 25 ps. Three BUFx2 and two INVx1 spares delay it, to +32 ps of hold at FF in the stage's own timing, and 255 ps of setup slack at SS remain. The ID select joins the term of bit 1 that has the most setup slack, because bit 1's read path is among the longest crossings from core_clk to axi_clk.
+The path from force_request to the coincidence stage crosses from axi_clk to core_clk in one core cycle, and is timed as every other path between the pair.
 
-Spares, clocks and scan
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Each new cell takes the nearest free spare of its type to the register it serves, from cluster c10 beside the AXI configuration registers, c29 beside the coincidence stage and c01 beside the read data registers. Each new flop's clock pin joins the nearest leaf net of its own clock's tree, and its scan enable the scan_en net of its neighbours. Both flops go into chain 3, which crosses from axi_clk to core_clk at the lockup latch scan_lockup_3_1: force_request just before the latch and force_seen just after it. No new crossing needs a latch, and the chain grows from 1,312 to 1,314 flops. Every scan flop passes its bit on through QN, so an even length keeps the chain's polarity at scan_out. Each used spare flop is renamed to its RTL register's name, so that the comparisons with the RTL pair it by name.
-
-Base and checks
-~~~~~~~~~~~~~~~
-
-The RTL, the testbench and the flow of release 1.2 stay as they are, and ``make`` still builds the layout of 1.2 from them. The RTL and testbench changes of 1.3 are the patch ``eco/force.patch``, and the layout change is the change list ``eco/force.eco``. ``make CHANGE=force`` builds the base layout, checks that its final DEF has the SHA-256 of release 1.2's (``eco/force.base``), applies the patch to a copy of the RTL and the testbench under ``build/change/force``, synthesizes that copy for the synthesis netlist of the change, and applies the change list to the base layout. The sign-off configuration signoff/kiewa_trg_force.toml reads the copy and the changed layout, and its [frozen] table keeps the base layers, pins, pin order and outline of the base and every wire except those of the change's nets.
-
-The sign-off takes at most twelve testbench runs, and 1.2 has twelve, so the patched testbench adds the forced-candidate cases to six of them, after everything that each already checks:
+The sign-off takes at most twelve testbench runs, so the forced-candidate cases are added to six existing runs, after everything that each already checks:
 
 =====================  =============================================================
-testbench run          forced-candidate checks added in 1.3
+testbench run          forced-candidate checks
 =====================  =============================================================
 trigger                a cycle before, the same cycle as and a cycle after a
                        coincidence candidate; two forcing writes back to back;
@@ -586,3 +588,19 @@ axi                    ID reads 0x6B74_0C03, CTRL bit 2 reads 0, a write without
 =====================  =============================================================
 
 Each case is checked against the testbench's own model, and the seven cases with a stream of samples also against case files from the reference model (tests/cases/force_*).
+
+Releases
+--------
+
+=======  ========  ==============================================================================
+release  commit    content
+=======  ========  ==============================================================================
+1.0      3e422ee   first hand-off
+1.1      7eca52c   register clock gating, the array in its tiles
+1.2      4333171   spare cells and the metal-only ECO stage
+1.3      de30a47   forced candidate and ID revision 3 as a metal-only change on 1.2's base layers
+=======  ========  ==============================================================================
+
+Each release is built from its own commit with ``make signoff`` (``make signoff CHANGE=force`` for 1.3, whose commit holds the patch, the change list and the base hash of that change). Release 1.3 is the hand-off of record.
+
+Release 2.0 is a new set of base layers for the function of 1.3, whose job is area recovery: an outline at 62% starting utilization, the weight path, the bump grid and the clock trees designed again. It comes in two steps. The first, on main now and not released, holds the RTL of 2.0 (1.3's function in rtl/ and tb/, IDCODE version 2, the macro gates following their enables in scan capture) and lays it out on the floorplan of releases 1.0 to 1.3. The second makes the layout of 2.0 with the testbench of the first step unchanged. The baselines that step 2 is compared with were measured on 1.3's layout (runs/24-baselines-1.3).
