@@ -46,10 +46,14 @@ if {[env_or SPEF ""] ne ""} {
   sta::set_path_divider $divider
   read_spef $::env(SPEF)
   sta::set_path_divider /
+  set parasitics_key ""
 } elseif {![info exists ::env(NETLIST)]} {
   source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics_key _platform_rc
+} else {
+  set parasitics_key ""
 }
 set_propagated_clock [all_clocks]
 
@@ -58,6 +62,8 @@ set_propagated_clock [all_clocks]
 # too: the spread of its rising edge at most a tenth of its period, and the insertion delay
 # at most half the core period, so that the 5% derate on the tree stays under 18 ps. The
 # item names the corner, so that a miss at one corner can stand open without hiding another.
+# Without the sign-off's SPEF the item also names the session's own parasitics, because that
+# figure is coarser and must not stand for the sign-off's.
 set skew_pct      [env_or SKEW_PCT 10.0]
 set insertion_max [env_or INSERTION_PS 357.0]
 set skews {}
@@ -69,12 +75,12 @@ foreach clock [all_clocks] {
   report_clock_latency -clock $name -digits 2
   set latency_report [sta::redirect_string_end]
   if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency\n\s+(-?[\d.]+) skew} $latency_report -> early late skew]} {
-    item ${name}_$corner 0 "no latency reported"
+    item ${name}_$corner$parasitics_key 0 "no latency reported"
     continue
   }
   dict set skews $name $skew
   set skew_limit [expr {$period * $skew_pct / 100.0}]
-  item ${name}_$corner [expr {$skew <= $skew_limit && $late <= $insertion_max}] \
+  item ${name}_$corner$parasitics_key [expr {$skew <= $skew_limit && $late <= $insertion_max}] \
     [format "insertion %.1f to %.1f ps (at most %.0f), skew %.1f ps (at most %.1f) at %s in %s" \
       $early $late $insertion_max $skew $skew_limit $corner $mode]
 }
