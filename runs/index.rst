@@ -391,3 +391,25 @@ One row for each run that decided something. Slack is the flow's own report (set
      - 16,186 um2 (sign-off)
      - 101,442
      - 23-release-1.3
+   * - baselines on 1.3's layout for release 2.0: weight path, clock branches, capture drop map
+     - 22285b1 (on the layout of de30a47)
+     - measures on the routed layout
+     - +27.2 ps (sign-off)
+     - 0
+     - +9.87 ps (sign-off)
+     -
+     - 0
+     - 16,186 um2 (sign-off)
+     - 101,442
+     - 24-baselines-1.3
+   * - RTL of 2.0 on the floorplan of 1.x, make signoff without recording: 28 checks passed, record failed on 2 items
+     - 3964cbc
+     - sign-off
+     - +21.7 ps (sign-off)
+     - 0
+     - +9.71 ps (sign-off)
+     -
+     - 0
+     - 16,075 um2 (sign-off)
+     - 101,157
+     - 25-rtl-2.0
