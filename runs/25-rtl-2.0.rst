@@ -176,6 +176,11 @@ The busiest random pattern changes 35 to 40% of the scan flops at the launch edg
 
 ``make power-breakdown`` reads 87.40 mW on the workload's classification window and 35.32 mW on the recording-idle window (1.3: 87.44 and 35.37 mW).
 
+CI trial
+--------
+
+``bash .ci/run`` with an empty HOME on a clean clone of commit 0342b37 (build folder empty) passed in 2,218 s. Its clock check read core_clk at 72.7 ps of skew with its own parasitics, open as clocks_core_clk_SS_platform_rc. A first trial on f70856a passed in 2,185 s, before the clock check named that item apart.
+
 Not run or not checked
 ----------------------
 
