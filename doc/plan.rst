@@ -419,15 +419,15 @@ A cluster is 7.4 um2. Every input of every spare, the clock, scan, scan-enable a
 
 The clusters are placed by a flow stage of their own (``flow/spare_cells.tcl``) after placement and before the clock tree. It finds the registers of the control units by name: the AXI slave and configuration registers, the pre-trigger, event control, trace-buffer control, layer sequencer, readout, the TAP and the MBIST controller. A greedy cover then puts a cluster at the free point that reaches the most registers not yet within 18 um of a cluster, until every register is, which leaves room under the 25 um that a change may need to travel for the grid and the legalizer. Centres keep 2 um from the macros, so that clusters also fit the 10 um memory channels, where the trace-buffer and wrapper registers sit. The band, the array, the accumulators and the memories then get a cluster at each point of a 45 um grid that no control cluster already serves. The clusters are legalized with the rest of the cells.
 
-=========================================  ==========================================
-item                                       release 1.2 (make spare-cells)
-=========================================  ==========================================
-clusters                                   43 (29 for the control units, 14 coarse)
-spare cells                                2,150 (344 of them flops)
-spare area                                 319.7 um2, 1.99% of the 16,072 um2 of
+=========================================  ==========================================  ===================================
+item                                       release 1.2 (make spare-cells)              main (runs/25-rtl-2.0)
+=========================================  ==========================================  ===================================
+clusters                                   43 (29 for the control units, 14 coarse)    42
+spare cells                                2,150 (344 of them flops)                   2,100 (336 of them flops)
+spare area                                 319.7 um2, 1.99% of the 16,072 um2 of       312.3 um2, 1.94% of 16,075 um2
                                            standard cells (1.5 to 3% asked)
-farthest control register from a cluster   20.3 um (AXI slave), at most 25 um asked
-=========================================  ==========================================
+farthest control register from a cluster   20.3 um (AXI slave), at most 25 um asked    18.7 um (pre-trigger)
+=========================================  ==========================================  ===================================
 
 ``make spare-cells`` lists the spares by type and cluster on any database, checks their ties, their share of the cell area and the largest distance from a register of each control unit to a cluster centre, and fails on the placed database from before the spare stage, which has none. A metal-only change takes the nearest free spare of each type that it needs, as described in *kiewa-trg integration notes*, section Metal-only changes.
 
@@ -513,7 +513,7 @@ Test
 ----
 
 - Full scan in 16 chains with a lockup latch wherever a chain changes clock domain. The scan flops are swapped in after the floorplan and stitched by location after a first global placement, by our own database scripts. Once the clock tree is built, each chain keeps its flops and is walked again leaf by leaf down the tree, so that neighbours in a chain share a clock cell and the shift paths need almost no hold buffers (runs/14-hold-buffers). The TAP state machine and instruction register, the reset synchronizers and the lockup latches stay out of the chains. The TAP's MBIST data registers are scanned, so chains cross all three domains, and shift hold across the three trees is the main test risk.
-- The 344 spare flops and 43 spare clock gates stay out of the chains and off the clock trees, with every input on a tie net (section Spare cells). The chains count only scan flops whose scan input is wired, so a spare flop that a metal change takes into use is not scanned unless the change also stitches it.
+- The spare flops and spare clock gates (336 and 42 on the layout of main) stay out of the chains and off the clock trees, with every input on a tie net (section Spare cells). The chains count only scan flops whose scan input is wired, so a spare flop that a metal change takes into use is not scanned unless the change also stitches it.
 - MBIST runs March C- with a solid and a checkerboard background on all 19 macros in parallel at core speed, 5,120 cycles plus pipeline, well under the limit of 30,000. The TAP instructions and registers are given in *kiewa-trg interface*, section TAP and MBIST. Only done crosses to tck through a synchronizer, and it rises at least 32 core cycles after the last compare.
 - A four-state simulation shows that no control output is unknown after reset, with tck stopped.
 - A scan shift simulation flushes every chain on the final netlist with the scan_en protocol asserted, and MBIST runs on the final netlist with the project's macro model and an injected fault.
@@ -533,7 +533,7 @@ mbist          follow their enables                         follow the collar's 
                                                             of the march at core speed
 =============  ===========================================  ===========================================
 
-In scan_capture the sign-off's timing still sees an edge at every macro clock pin, because scan_en is 0 there and the gate's enable is not constant. In scan_shift the gate's SE is held at 1, so our own timing sessions put scan_en's constant on the loads of its tree and leave the gate SE pins free (section Clock gating). ``make check-gates`` runs the testbench with a watch on every gate of the RTL and fails when a gated clock rises while its enable and scan_en are low.
+In scan_capture the sign-off's timing still sees an edge at every macro clock pin, because scan_en is 0 there and the gate's enable is not constant. In scan_shift the gate's SE is held at 1, so our own timing sessions put scan_en's constant on the loads of its tree and leave the gate SE pins free, which keeps each gate open in the analysis as the constant does in the circuit. ``make check-gates`` runs the testbench with a watch on every gate of the RTL and fails when a gated clock rises while its enable and scan_en are low.
 
 The self-checking testbench is written from *kiewa-trg interface* and compares against the reference model.
 
