@@ -30,7 +30,11 @@ Sign-off
     figures: synth_cells=90617 cell_area_um2=16075 power_mw=87.397 setup_slack_ns=0.02168 hold_slack_ns=0.00971
       excepted_endpoints=2855 bench_force_latency_cycles=5
 
-Every check but record passed, in all four modes at SS, TT and FF. record compares the run with runs/signoff.csv, whose kiewa_trg rows are release 1.2's, and fails on two items:
+Every check but record passed, in all four modes at SS, TT and FF. With the two items below listed in signoff/pending, ``signoff run signoff/kiewa_trg.toml -j 10`` on the same layout at commit b291254 (19:34 to 20:43, with its own --out) gave the same figures and::
+
+    SIGNOFF OPEN kiewa_trg (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compares the run with runs/signoff.csv, whose kiewa_trg rows are release 1.2's, and fails on two items:
 
 - listed: bench_force_latency_cycles is not in the record, because the forced candidate's latency is a figure of the folded testbench and only the rows of kiewa_trg-1.3 hold it. Main is not released, so the run was not recorded.
 - excepted_endpoints: 2,855 against 1.2's 2,852, within 0.02. The bound of one test period on scan_in (constraints/crossings.sdc, section Scan ports) covers 15 endpoints in func, scan_capture and mbist instead of 14, because the flow stitched chain 3 to begin on an AXI flop, where 1.3's began on a TAP flop. Both rows are listed in signoff/pending.
@@ -186,4 +190,3 @@ Not run or not checked
 
 - The layout was not recorded and no release run was made, because main is not released.
 - The baselines of step 2 are those of 1.3's layout (runs/24-baselines-1.3). On this layout ``make array-spread`` reads 182,698 um of weight-path wire with 26,826 um of M6 over the weight macros (1.3: 182,456 and 26,199 um), and ``make clock-branches`` puts the capturing AXI leaf of the worst crossing 80.2 ps before its launching core leaf. These are for comparison only, since step 2 is judged against 1.3.
-- The whole sign-off was not run again after the pending rows changed, so the verdict with the record's two rows open (SIGNOFF OPEN) was not seen. Each own check that reads the changed rows ran again and passed.
