@@ -143,7 +143,7 @@ From release 1.3 software can raise a candidate without any energy, to record mi
 
 A forced candidate is ORed with the coincidence candidate of its cycle, so a cycle holds at most one candidate. Alone it has trig_pol 0, which no coincidence candidate has, so trig_pol and bits [18:16] of the trigger word mark a forced window. In the same cycle as a coincidence candidate it is that candidate, with its polarizations. In the cycle just before or just after a coincidence candidate it is a candidate of its own, so trig_flag can then be high in two cycles in a row, and a consumer that counts rising edges of trig_flag counts one.
 
-From the coincidence stage on, a forced candidate is like any other. It is counted in COUNT_CAND and taken, counted in COUNT_BUSY or COUNT_STALE, classified and accepted under the same rules, and it is not taken during MBIST. Its candidate word is the word that the pair in the coincidence stage belongs to. When no pair has been taken for some cycles, this is the word that the next pair will enter, which after an even number of pairs is a word not yet written. A window fills only from taken pairs, so a forced candidate taken while adc_valid is low leaves the window filling, with STATUS.busy at 1, until samples are taken again. Software should force only while samples flow.
+From the coincidence stage on, a forced candidate is like any other. It is counted in COUNT_CAND and taken, or counted in COUNT_BUSY or COUNT_STALE, and classified and accepted under the same rules. While MBIST holds the macros it is counted in COUNT_CAND alone. Its candidate word is the word that the pair in the coincidence stage belongs to. When no pair has been taken for some cycles, this is the word that the next pair will enter, which after an even number of pairs is a word not yet written. A window fills only from taken pairs, so a forced candidate taken while adc_valid is low leaves the window filling, with STATUS.busy at 1, until samples are taken again. Software should force only while samples flow.
 
 The force follows the write's application under each reset:
 
@@ -169,13 +169,13 @@ Each polarization has a ring of 768 words. A word holds four consecutive samples
 
 The candidate word is the word that holds the pair that completed the candidate. A window is the 128 words from PT_PRE words before the candidate word. A candidate is taken when all of the following hold:
 
-- CTRL.enable is 1.
-- No window is held (taken and still filling, frozen, copied, classified or read out).
+- CTRL.enable is 1, and MBIST does not hold the macros (select 1 at the core).
+- No window is held (taken and still filling, frozen, copied, classified or read out), and the last window was released at least six core cycles before the candidate's coincidence stage, which is edge t+6 when edge t takes the pair that completes the candidate.
 - The contiguous count of the candidate word is at least PT_PRE.
 
-The ring position starts at 0 after reset and advances by one word, modulo 768. When the next position is the first word of the frozen window, the writer jumps to the word after the window. Each word carries a contiguous count: the number of words written in unbroken ring order just before it, capped at 128. It is 0 for the first word after reset and for the first word after a jump.
+The ring position starts at 0 after reset and advances by one word, modulo 768. When the next position is the first word of the frozen window, the writer jumps to the word after the window. Each word carries a contiguous count: the number of words written in unbroken ring order just before it, capped at 128. It is 0 for the first word after reset and for the first word after a jump. While MBIST holds the macros the ring position still advances but no word is written, so a word completed then, or in the cycle before select reaches the core, is lost, and the count of the word after the last lost word is 0.
 
-A candidate that is not taken while CTRL.enable is 1 is counted in COUNT_BUSY (a window was held) or else in COUNT_STALE (too few contiguous words). A taken candidate is counted in COUNT_TAKEN. The window is frozen once its last word has been written. From then until it is released, the write pointer skips its 128 words, so recording goes on around it and no sample is lost. A window is released when the classifier rejects it, when the descriptors are refused, or when the last readout beat is taken.
+A candidate that is not taken while CTRL.enable is 1 and MBIST does not hold the macros is counted in COUNT_BUSY (a window was held or released too recently) or else in COUNT_STALE (too few contiguous words). While MBIST holds the macros a candidate is counted in COUNT_CAND alone. A taken candidate is counted in COUNT_TAKEN. The window is frozen once its last word has been written. From then until it is released, the write pointer skips its 128 words, so recording goes on around it and no sample is lost. A window is released at the edge at which STATUS.busy falls when the classifier rejects it or the descriptors are refused, and at the edge after its last readout beat is taken. The writer decides each jump when it writes a word, six cycles before a candidate on that word reaches the coincidence stage, so a window released in those cycles may already have been jumped over for the words after the candidate word. A candidate is therefore counted in COUNT_BUSY until six cycles after a release.
 
 The window copy and the readout each read every word of the window once from its macro, two words per read from two banks of the polarization's ring, and enable no other trace macro for the read. MBIST aside, a trace word is therefore read at most twice between two writes, once by the copy and once by the readout. This is seen only at the macros, where it sets the read power of the trace buffer.
 
@@ -395,7 +395,7 @@ Each domain has its own reset. core_rst_n and axi_aresetn are asserted asynchron
      - the TAP state machine, instruction register and MBIST control bits, asynchronously
 
 - While core_rst_n or axi_aresetn is low, axi_awready, axi_wready and axi_arready are 0, and go to 0 as soon as either reset asserts, without waiting for an edge. axi_bvalid and axi_rvalid go to 0 as soon as axi_aresetn asserts.
-- An access accepted before core_rst_n asserts completes once axi_aresetn is high. A write whose effect was lost to the core reset (a weight commit, or a register that the reset then cleared) responds SLVERR; a read returns 0 with SLVERR.
+- An access accepted before core_rst_n asserts completes once axi_aresetn is high. A write whose effect was lost to the core reset (a weight commit, or a register that the reset then cleared) responds SLVERR; a read returns 0 with SLVERR. A weight commit that the reset meets after the weight memory has started its write is written whole and responds OKAY, and one that it meets before responds SLVERR and leaves the word unchanged. The reset clears the staging buffer from its second axi_aclk edge on, after any write that it lets through.
 - ro_valid and thru_out_valid go to 0 as soon as core_rst_n asserts. trig_flag is 0 during core reset.
 - The core leaves reset at the second rising edge of core_clk after core_rst_n rises, and takes adc_valid, thru_in_valid and ro_ready from the next edge on. The AXI logic leaves reset at the second rising edge of axi_aclk after the later of axi_aresetn and core_rst_n rises, and may accept an address at the next edge. An access presented in the first cycle after that is accepted normally.
 - An MBIST run overwrites every macro, so their contents are lost. Contents of the weight memory survive a core reset, because macros have no reset.
@@ -463,7 +463,7 @@ IDCODE holds the version (2 from release 2.0, 1 in releases 1.0 to 1.3) in [31:2
      - fail bit of macro k in bit 2 + k, for k from 0 to 18
 
 - select = 1 hands every macro to the MBIST controller through its collar. Functional accesses to the macros are then lost, and AXI accesses to the weight space and the descriptors are refused (section Accesses that meet). select reaches the core through a two-stage synchronizer, within 3 core_clk cycles of the update. Software clears CTRL.enable and waits for STATUS.frozen, busy and readout to read 0 before select is set, because a window under way would otherwise read the controller's data.
-- An Update-DR that changes run from 0 to 1 and leaves select at 1 starts a run, and so does a single update from 00 to 11. An update that leaves run at 1 starts nothing, so a second run needs an update with run 0 first.
+- An Update-DR that changes run from 0 to 1 and leaves select at 1 starts a run, and so does a single update from 00 to 11. An update that leaves run at 1 starts nothing, so a second run needs an update with run 0 first. Nothing else starts a run: trst_n and Test-Logic-Reset clear run and select, and the next update with run 1 and select 1 starts one.
 - A run clears done and the fail bits, then applies March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with a solid and then a checkerboard background to all 19 macros in parallel at core speed. Bit i of a checkerboard word at address a is v xor i[0] xor a[0] for the value v of the operation.
 - Clearing select during a run abandons it without done. core_rst_n abandons a run and clears done and the fail bits, and a start that arrives while core_rst_n is asserted is lost. trst_n and Test-Logic-Reset clear select and run, so they abandon a run too.
 - done passes a two-stage synchronizer on tck before capture. The fail bits are captured directly, because they are held from at least 32 core_clk cycles before done rises until the next run starts, and they are valid only in a capture that also shows done = 1. A fail bit is set by the first read of its macro that returns a word other than the expected one, and stays set to the end of the run. done stays 1 until the next run starts or core_rst_n is asserted.

@@ -69,6 +69,7 @@ module axi_regs
   output logic [4:0]                    wt_rd_index,
   output logic                          force_request,
   input  logic                          wt_ack_toggle,
+  input  logic                          wt_written,     // core_clk: the weight memory is writing the macros
   input  logic [31:0]                   wt_rdata,
 
   input  logic                          scan_en
@@ -300,6 +301,7 @@ module axi_regs
   logic          bvalid;
   logic          rvalid;
   logic          write_lost;      // core reset met this write before its response
+  logic          commit_written;  // the weight memory has written the macros for this commit
   logic          read_lost;
   logic          weight_idle;
   logic          refused;
@@ -338,7 +340,15 @@ module axi_regs
       rvalid <= 1'b0;
       write_lost <= 1'b0;
       read_lost <= 1'b0;
+      commit_written <= 1'b0;
     end else begin
+      // A commit met by the core reset is answered from whether its write reached the macros.
+      if (state != WEIGHT_WRITE) begin
+        commit_written <= 1'b0;
+      end else if (wt_written) begin
+        commit_written <= 1'b1;
+      end
+
       if (aw_take) begin
         aw_open <= 1'b0;
       end
@@ -412,7 +422,7 @@ module axi_regs
     if (write_start) begin
       axi_bresp <= (write_apply || write_read_only) ? OKAY : SLVERR;
     end else if (state == WEIGHT_WRITE && !config_rst_n) begin
-      axi_bresp <= SLVERR;
+      axi_bresp <= (commit_written || wt_written) ? OKAY : SLVERR;
     end
 
     if (read_start) begin
@@ -618,6 +628,18 @@ module axi_regs
   assign weight_request = (write_apply && write_commit)
                           || (read_start && read_decode.weight && !refused && config_rst_n && !read_lost);
 
+  // The core reset clears the buffer from its second axi_clk edge on. Its first core edge
+  // is the last at which the weight memory can write the macros, and it is at or before
+  // the first axi_clk edge, so the words stand still over every write edge.
+  logic reset_seen;     // config_rst_n was low at the last edge
+  logic staging_clear;
+
+  always_ff @(posedge axi_clk) begin
+    reset_seen <= !config_rst_n;
+  end
+
+  assign staging_clear = !config_rst_n && reset_seen;
+
   // Each word of the buffer loads through its own clock gate.
   for (genvar j = 0; j < STAGE_WORDS; j++) begin : g_stage
     logic        stage_clk;
@@ -625,13 +647,13 @@ module axi_regs
 
     clock_gate u_stage_gate (
       .clk    (axi_clk),
-      .en     (!config_rst_n || (write_apply && write_decode.weight && write_word[4:0] == 5'(j))),
+      .en     (staging_clear || (write_apply && write_decode.weight && write_word[4:0] == 5'(j))),
       .test_en(scan_en),
       .gclk   (stage_clk)
     );
 
     always_ff @(posedge stage_clk) begin
-      if (!config_rst_n) begin
+      if (staging_clear) begin
         stage_word <= '0;
       end else begin
         stage_word <= merge(stage_word, write_data, write_strobe);

@@ -28,6 +28,7 @@ module classifier #(
   input  logic [767:0]     wt_wdata,
   input  logic [4:0]       wt_rd_index,
   output logic             wt_ack_toggle,
+  output logic             wt_written,
   output logic [31:0]      wt_rdata,
 
   // MBIST
@@ -178,6 +179,7 @@ module classifier #(
     .wt_wdata      (wt_wdata),
     .wt_rd_index   (wt_rd_index),
     .wt_ack_toggle (wt_ack_toggle),
+    .wt_written    (wt_written),
     .wt_rdata      (wt_rdata),
     .bist_sel      (bist_sel),
     .bist_ce       (bist_ce),

@@ -1,5 +1,7 @@
 // Window state, candidate decisions and event counters.
-module event_control (
+module event_control #(
+  parameter int CANDIDATE_LATENCY = 6   // cycles from the input register to the candidate
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -101,11 +103,28 @@ module event_control (
   logic [7:0] first_address;
   logic [7:0] remaining;                    // words of the window still to be written
 
+  // A candidate reaches this stage CANDIDATE_LATENCY cycles after its pair was in the input
+  // register, where the trace buffer decided whether the next word jumps over the frozen
+  // window. A window released in those cycles may already have been jumped over for the
+  // words after the candidate word, so a candidate is taken only when the window was not
+  // frozen in any of them, and is counted busy otherwise.
+  logic [CANDIDATE_LATENCY-1:0] frozen_history;   // bit i: frozen i+1 cycles ago
+  logic                         writer_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frozen_history <= '0;
+    end else begin
+      frozen_history <= {frozen_history[CANDIDATE_LATENCY-2:0], st_frozen};
+    end
+  end
+
+  assign writer_free = (state == IDLE) & ~|frozen_history;
   assign considered = candidate & cfg_enable & ~bist_sel;
   assign fresh = candidate_contiguous >= {1'b0, pre_value};
-  assign take = considered & (state == IDLE) & fresh;
-  assign drop_busy = considered & (state != IDLE);
-  assign drop_stale = considered & (state == IDLE) & ~fresh;
+  assign take = considered & writer_free & fresh;
+  assign drop_busy = considered & ~writer_free;
+  assign drop_stale = considered & writer_free & ~fresh;
 
   assign borrow = candidate_bank < pre_remainder;
   assign first_bank = borrow ? candidate_bank + 2'd3 - pre_remainder : candidate_bank - pre_remainder;

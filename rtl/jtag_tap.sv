@@ -10,7 +10,7 @@ module jtag_tap
 
   // MBIST
   output logic                   mbist_select,        // level on tck
-  output logic                   mbist_start_toggle,  // flips once for each run requested
+  output logic                   mbist_start_request, // rises once for each run requested
   input  logic                   mbist_done,          // core_clk level
   input  logic [MACRO_COUNT-1:0] mbist_fail           // core_clk, held once done
 );
@@ -138,19 +138,25 @@ module jtag_tap
   end
 
   // MBIST CONTROL
+  // The start request rises with an update that starts a run and falls with run, so the
+  // controller starts on its rising edge alone, and a reset of the TAP, which only clears
+  // it, never starts a run.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_run <= 1'b0;
       mbist_select <= 1'b0;
-      mbist_start_toggle <= 1'b0;
+      mbist_start_request <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
       mbist_run <= 1'b0;
       mbist_select <= 1'b0;
+      mbist_start_request <= 1'b0;
     end else if (state == UPDATE_DR && instruction == INSTRUCTION_MBIST_CTRL) begin
       mbist_run <= data_shift[0];
       mbist_select <= data_shift[1];
-      if (!mbist_run && data_shift[0] && data_shift[1]) begin
-        mbist_start_toggle <= !mbist_start_toggle;
+      if (!data_shift[0]) begin
+        mbist_start_request <= 1'b0;
+      end else if (!mbist_run && data_shift[1]) begin
+        mbist_start_request <= 1'b1;
       end
     end
   end

@@ -164,6 +164,7 @@ module kiewa_trg
   logic [4:0]               wt_rd_index;
   logic                     force_request;
   logic                     wt_ack_toggle;
+  logic                     wt_written;
   logic [31:0]              wt_rdata;
 
   // MBIST BROADCAST
@@ -178,7 +179,7 @@ module kiewa_trg
   logic                     mbist_done;
   logic [MACRO_COUNT-1:0]   mbist_fail;
   logic                     mbist_select;
-  logic                     mbist_start_toggle;
+  logic                     mbist_start_request;
 
   axi_regs #(
     .COLUMNS(COLUMNS)
@@ -240,6 +241,7 @@ module kiewa_trg
     .wt_rd_index        (wt_rd_index),
     .force_request      (force_request),
     .wt_ack_toggle      (wt_ack_toggle),
+    .wt_written         (wt_written),
     .wt_rdata           (wt_rdata),
     .scan_en            (scan_en)
   );
@@ -343,6 +345,7 @@ module kiewa_trg
     .wt_wdata      (wt_wdata),
     .wt_rd_index   (wt_rd_index),
     .wt_ack_toggle (wt_ack_toggle),
+    .wt_written    (wt_written),
     .wt_rdata      (wt_rdata),
     .bist_sel      (bist_sel),
     .bist_ce       (bist_ce),
@@ -364,7 +367,7 @@ module kiewa_trg
     .tdi               (tdi),
     .tdo               (tdo),
     .mbist_select      (mbist_select),
-    .mbist_start_toggle(mbist_start_toggle),
+    .mbist_start_request(mbist_start_request),
     .mbist_done        (mbist_done),
     .mbist_fail        (mbist_fail)
   );
@@ -373,7 +376,7 @@ module kiewa_trg
     .clk           (core_tree),
     .rst_n         (core_reset_n),
     .select_request(mbist_select),
-    .start_toggle  (mbist_start_toggle),
+    .start_request (mbist_start_request),
     .bist_sel      (bist_sel),
     .bist_ce       (bist_ce),
     .bist_we       (bist_we),

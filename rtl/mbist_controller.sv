@@ -5,7 +5,7 @@ module mbist_controller (
 
   // FROM THE TAP (tck)
   input  logic       select_request,
-  input  logic       start_toggle,
+  input  logic       start_request,
 
   // BROADCAST TO THE COLLARS
   output logic       bist_sel,
@@ -44,16 +44,17 @@ module mbist_controller (
 
   sync_2ff u_start_sync (
     .clk(clk),
-    .d  (start_toggle),
+    .d  (start_request),
     .q  (start_synchronized)
   );
 
-  // The toggle is followed even in reset, so a reset never makes a start
+  // A run starts on the rising edge of the request. The request is followed even in
+  // reset, so a reset never makes a start.
   always_ff @(posedge clk) begin
     start_seen <= start_synchronized;
   end
 
-  assign start_event = rst_n && start_synchronized != start_seen;
+  assign start_event = rst_n && start_synchronized && !start_seen;
 
   // SEQUENCE
   run_state_t state;

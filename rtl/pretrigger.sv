@@ -1,6 +1,7 @@
 // Energy pre-trigger with threshold, hold and coincidence per polarization.
 module pretrigger #(
-  parameter int TAG_WIDTH = 1
+  parameter int TAG_WIDTH = 1,
+  parameter int TAG_DEPTH = 6   // the candidate register's stage after the input register
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -23,7 +24,6 @@ module pretrigger #(
 );
 
   localparam int HISTORY = 16;
-  localparam int TAG_DEPTH = 6;
 
   function automatic logic enough(input logic [2:0] held, input logic [1:0] need);
     logic [1:0] count;

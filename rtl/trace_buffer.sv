@@ -56,7 +56,10 @@ module trace_buffer (
 
   // WRITE POSITION
   // Words advance in ring order and jump over the frozen window. The
-  // contiguous count goes with each word to the candidate decision.
+  // contiguous count goes with each word to the candidate decision. While
+  // the collars give the macros to MBIST, the words are not written, so the
+  // count starts again: a word completed while bist_sel is 1, or whose write
+  // cycle meets it, breaks the run of words.
   logic       word_complete;
   logic [1:0] step_bank;
   logic [7:0] step_address;
@@ -76,14 +79,17 @@ module trace_buffer (
       if (jump) begin
         word_bank <= window_after_bank;
         word_address <= window_after_address;
-        word_contiguous <= '0;
       end else begin
         word_bank <= step_bank;
         word_address <= step_address;
-        if (word_contiguous != CONTIGUOUS_CAP) begin
-          word_contiguous <= word_contiguous + 8'd1;
-        end
       end
+      if (jump || bist_sel) begin
+        word_contiguous <= '0;
+      end else if (word_contiguous != CONTIGUOUS_CAP) begin
+        word_contiguous <= word_contiguous + 8'd1;
+      end
+    end else if (bist_sel) begin
+      word_contiguous <= '0;
     end
   end
 

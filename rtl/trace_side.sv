@@ -87,6 +87,7 @@ module trace_side (
   // Each pair carries its word: word done, pair counter over two, contiguous
   // count, address and bank.
   localparam int TAG_WIDTH = 34;
+  localparam int CANDIDATE_LATENCY = 6;   // the candidate register is the sixth stage after the input register
 
   logic [1:0]           word_bank;
   logic [7:0]           word_address;
@@ -99,7 +100,8 @@ module trace_side (
   assign pair_tag = {pair_valid & pair_count[0], pair_count[15:1], word_contiguous, word_address, word_bank};
 
   pretrigger #(
-    .TAG_WIDTH (TAG_WIDTH)
+    .TAG_WIDTH (TAG_WIDTH),
+    .TAG_DEPTH (CANDIDATE_LATENCY)
   ) u_pretrigger (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -189,7 +191,9 @@ module trace_side (
   logic [6:0]  window_pre;
   logic        readout_done;
 
-  event_control u_event_control (
+  event_control #(
+    .CANDIDATE_LATENCY (CANDIDATE_LATENCY)
+  ) u_event_control (
     .clk                  (clk),
     .rst_n                (rst_n),
     .candidate            (candidate),

@@ -24,6 +24,7 @@ module weight_memory #(
   input  logic [767:0]                 wt_wdata,
   input  logic [4:0]                   wt_rd_index,
   output logic                         wt_ack_toggle,
+  output logic                         wt_written,     // a host write is at the macro pins or was in the cycle before
   output logic [31:0]                  wt_rdata,
 
   // MBIST
@@ -80,11 +81,22 @@ module weight_memory #(
     macro_addr <= host_start ? wt_word : rd_word;
   end
 
-  // The AXI side takes no staging write while a weight write is pending, so
-  // the write data stands still over the macro's write edge, and the layout
-  // leaves the macros' hold on wd_in to this protocol.
-  staging_stable : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    macro_we |=> $stable(wt_wdata));
+  // The AXI side answers a weight commit that a core reset meets from wt_written, which
+  // holds the write for a second cycle that the reset does not clear, so that an axi_clk
+  // edge sees it even when the reset clears macro_we at the write edge.
+  logic write_held;
+
+  always_ff @(posedge clk) begin
+    write_held <= macro_we;
+  end
+
+  assign wt_written = macro_we || write_held;
+
+  // The AXI side takes no staging write while a weight write is pending, and a core reset
+  // clears the staging words only from its second axi_clk edge, after the last write edge
+  // that the reset lets through, so the write data stands still over the macro's write edge,
+  // with or without a reset, and the layout leaves the macros' hold on wd_in to this protocol.
+  staging_stable : assert property (@(posedge clk) macro_we === 1'b1 |=> $stable(wt_wdata));
 
   // MACROS
   // Macro i holds bytes 16i to 16i+15 of each weight word.

@@ -37,8 +37,8 @@ reason = "scan_out is read only while shifting, when tck clocks the last flop of
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_jtag_tap.mbist_start_toggle*", "u_jtag_tap.mbist_select*"]
-reason = "MBIST start toggle and select, from the TAP into the core through two-flop synchronizers"
+from = ["u_jtag_tap.mbist_start_request*", "u_jtag_tap.mbist_select*"]
+reason = "MBIST start request and select, from the TAP into the core through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
