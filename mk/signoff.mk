@@ -5,7 +5,7 @@ SIGNOFF_OUT    ?= build/signoff
 # Flags for the whole run only, such as --record (figures to runs/signoff.csv) or --release.
 SIGNOFF_FLAGS  ?=
 SIGNOFF        = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FLOW_GOAL      ?= gds
 PLACED_DEF     ?= $(RESULTS_DIR)/3_place.def
 FINAL_DEF      ?= $(RESULTS_DIR)/final.def
