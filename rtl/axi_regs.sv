@@ -628,9 +628,10 @@ module axi_regs
   assign weight_request = (write_apply && write_commit)
                           || (read_start && read_decode.weight && !refused && config_rst_n && !read_lost);
 
-  // The core reset clears the buffer from its second axi_clk edge on. Its first core edge
-  // is the last at which the weight memory can write the macros, and it is at or before
-  // the first axi_clk edge, so the words stand still over every write edge.
+  // The core reset clears the buffer from its second axi_clk edge on, by opening the gates
+  // only then. Its first core edge is the last at which the weight memory can write the
+  // macros, and it is at or before the first axi_clk edge, so the words stand still over
+  // every write edge.
   logic reset_seen;     // config_rst_n was low at the last edge
   logic staging_clear;
 
@@ -653,7 +654,7 @@ module axi_regs
     );
 
     always_ff @(posedge stage_clk) begin
-      if (staging_clear) begin
+      if (!config_rst_n) begin
         stage_word <= '0;
       end else begin
         stage_word <= merge(stage_word, write_data, write_strobe);
