@@ -1,7 +1,7 @@
 kiewa-trg interface
 ===================
 
-This note gives what is seen at the ports and in the registers of kiewa_trg. It is written to verify from. Cycle counts are core_clk cycles unless a clock is named. The sizing parameter COLUMNS is 12.
+This note gives what is seen at the ports and in the registers of kiewa_trg. It is written to verify from. Cycle counts are core_clk cycles unless a clock is named. The sizing parameter COLUMNS is 12 or 6. At 6, ID[15:8] reads 6, and the weight layout and its formula are unchanged: a pass uses the bytes of columns 0 to 5 or 6 to 11 of a word.
 
 Ports
 -----
@@ -115,7 +115,7 @@ Ports
      - test_clk
      - scan chains; scan_out is 0 in the RTL and is connected when the chains are stitched
 
-The AXI ports keep AXI4-Lite rules. axi_awprot and axi_arprot are accepted and ignored. Every output is driven from a register, except where a reset forces a ready or valid low.
+The AXI ports keep AXI4-Lite rules. axi_awprot and axi_arprot are accepted and ignored. Every output is driven from a register, except where a reset forces a ready, a valid or trig_flag low.
 
 ADC samples
 -----------
@@ -130,7 +130,7 @@ thru_out_data and thru_out_valid show, after the third rising edge of core_clk, 
 Pre-trigger
 -----------
 
-For each polarization the energy is the sum of the squares of the last 2N taken samples, where N is PT_PAIRS, updated on each taken pair. A polarization exceeds in a cycle when a pair is taken in it and the energy that includes that pair is greater than its PT_THRESH register, compared as unsigned numbers. A polarization is held from a cycle in which it exceeds through the next W-1 cycles, where W is PT_COINC.window. A candidate arises in a cycle in which at least PT_COINC.count polarizations are held and fewer were held in the cycle before.
+For each polarization the energy is the sum of the squares of the last 2N taken samples, where N is PT_PAIRS, updated on each taken pair. A polarization exceeds in a cycle when a pair is taken in it and the energy that includes that pair is greater than its PT_THRESH register, compared as unsigned numbers. A polarization is held from a cycle in which it exceeds through the next W-1 cycles, where W is PT_COINC.window. A candidate arises in a cycle in which at least PT_COINC.count polarizations are held and fewer than PT_COINC.count were held in the cycle before.
 
 For each candidate trig_flag is high for one cycle, with trig_pol giving the polarizations held in the candidate's cycle (bit p for polarization p). If edge t takes the pair that completes the candidate, trig_flag is launched by edge t+8 and is high from edge t+8 to edge t+9, so the latency is 8 cycles. trig_flag does not depend on CTRL.enable or on the window state.
 
@@ -182,7 +182,7 @@ The window copy and the readout each read every word of the window once from its
 Classifier
 ----------
 
-Once the window is frozen, its 3 x 512 samples are converted to INT8 (an arithmetic right shift by IN_SHIFT, then saturation to -127..127) and written as three channels of 512 positions to the activation memory. The layer sequencer then runs NUM_LAYERS layers, each from its descriptor. Layer l reads the side that layer l-1 wrote and writes the other side. All layers but the last are convolutions whose results are requantized and written back. The last layer is the score layer: it is run as a convolution, and the accumulator of output channel 0 at output position 0 is the score, a signed 24-bit value.
+Once the window is frozen, its 3 x 512 samples are converted to INT8 (an arithmetic right shift by IN_SHIFT, then saturation to -127..127) and written as three channels of 512 positions to the activation memory. The layer sequencer then runs NUM_LAYERS layers, each from its descriptor. Layer l reads the side that layer l-1 wrote and writes the other side. Words of a side that the layer before did not write (for the first layer, the words beyond the 192 that hold the window) keep whatever that side last held, so a layer that reads them gives an undefined result. All layers but the last are convolutions whose results are requantized and written back. The last layer is the score layer: it is run as a convolution, and the accumulator of output channel 0 at output position 0 is the score, a signed 24-bit value.
 
 A layer computes, for each output channel co and output position x (0 to Lout-1)::
 
@@ -226,14 +226,14 @@ An accepted window leaves as 193 beats on ro_data. Beat 0 is the trigger word:
    * - [95:80]
      - COUNT_STALE at the candidate, modulo 2^16
    * - [127:96]
-     - PT_PRE in [102:96], 0 above
+     - PT_PRE as it was at the take in [102:96], 0 above
 
 Beats 1 to 192 carry the 384 window words, polarization 0 first, in ring order from the first word of the window. Beat b carries words 2(b-1) in ro_data[63:0] and 2(b-1)+1 in ro_data[127:64]. ro_last is high with beat 192. A beat is taken on an edge with ro_valid and ro_ready both high. While ro_valid is high and ro_ready low, ro_data and ro_last hold. ro_valid is 0 while core_rst_n is low, without waiting for an edge.
 
 AXI register map
 ----------------
 
-Registers are 32 bits wide at 4-byte addresses. A write applies the bytes that axi_wstrb selects. Reserved bits read 0. Every access outside the map, and every refused access, ends with SLVERR and has no effect (a refused read returns 0).
+Registers are 32 bits wide at 4-byte addresses. Address bits [1:0] are ignored. A write applies the bytes that axi_wstrb selects. Reserved bits read 0. A write to a read-only register ends with OKAY and has no effect. Every access outside the map, and every refused access, ends with SLVERR and has no effect (a refused read returns 0).
 
 .. list-table::
    :header-rows: 1
@@ -267,12 +267,12 @@ Registers are 32 bits wide at 4-byte addresses. A write applies the bytes that a
      - PT_PAIRS
      - RW
      - 4
-     - [4:0] pairs in the energy sum; a write outside 2..16 stores the nearest legal value
+     - [4:0] pairs in the energy sum; a value of bits [4:0] outside 2..16 stores the nearest legal value
    * - 0x0014
      - PT_COINC
      - RW
      - 0x0101
-     - [1:0] count of polarizations (0 acts as 1), [11:8] window in cycles (0 acts as 1)
+     - [1:0] count of polarizations, [11:8] window in cycles (for each, 0 acts as 1 and reads back 0)
    * - 0x0018
      - PT_PRE
      - RW
@@ -367,9 +367,9 @@ Accesses that meet
 ------------------
 
 - A write to the descriptors or the weight space while STATUS.busy is 1, or while the memories are under MBIST, is refused. Reads there are refused alike. Software clears CTRL.enable and waits for STATUS.busy to fall before it loads weights.
-- A write and a read that are pending together are done write first, so the read returns the new value.
+- Of a read not yet started and a write whose address and data are both taken, the write is done first, so the read returns the new value.
 - Registers read by the core (CTRL, IN_SHIFT, PT_*, SCORE_THRESH) may change at any time. A change takes effect within three cycles, and a pre-trigger setting changed while energy is above threshold can raise or drop a candidate at that point.
-- A candidate while a window is held (filling, frozen, copied, classified or read out) is dropped and counted in COUNT_BUSY.
+- A candidate while a window is held (filling, frozen, copied, classified or read out), or before six cycles after its release (section Trace buffer), is dropped and counted in COUNT_BUSY.
 - The window copy and readout read the trace macros that the writer is not using. A read that meets a write on one macro waits one cycle. Recording is never delayed.
 - Readout backpressure stalls only the readout. The window stays frozen until the last beat is taken, and candidates meanwhile count in COUNT_BUSY.
 
@@ -395,7 +395,7 @@ Each domain has its own reset. core_rst_n and axi_aresetn are asserted asynchron
      - the TAP state machine, instruction register and MBIST control bits, asynchronously
 
 - While core_rst_n or axi_aresetn is low, axi_awready, axi_wready and axi_arready are 0, and go to 0 as soon as either reset asserts, without waiting for an edge. axi_bvalid and axi_rvalid go to 0 as soon as axi_aresetn asserts.
-- An access accepted before core_rst_n asserts completes once axi_aresetn is high. A write whose effect was lost to the core reset (a weight commit, or a register that the reset then cleared) responds SLVERR; a read returns 0 with SLVERR. A weight commit that the reset meets after the weight memory has started its write is written whole and responds OKAY, and one that it meets before responds SLVERR and leaves the word unchanged. The reset clears the staging buffer from its second axi_aclk edge on, after any write that it lets through.
+- An access accepted before core_rst_n asserts completes once axi_aresetn is high. A write whose effect was lost to the core reset (a weight commit, or a register that the reset then cleared) responds SLVERR. A read that has not been answered when the reset asserts returns 0 with SLVERR, and an answer already presented on the read channel keeps its data and OKAY. A weight commit that the reset meets after the weight memory has started its write is written whole and responds OKAY, and one that it meets before responds SLVERR and leaves the word unchanged. The reset clears the staging buffer from its second axi_aclk edge on, after any write that it lets through.
 - ro_valid and thru_out_valid go to 0 as soon as core_rst_n asserts. trig_flag is 0 during core reset.
 - The core leaves reset at the second rising edge of core_clk after core_rst_n rises, and takes adc_valid, thru_in_valid and ro_ready from the next edge on. The AXI logic leaves reset at the second rising edge of axi_aclk after the later of axi_aresetn and core_rst_n rises, and may accept an address at the next edge. An access presented in the first cycle after that is accepted normally.
 - An MBIST run overwrites every macro, so their contents are lost. Contents of the weight memory survive a core reset, because macros have no reset.
@@ -403,7 +403,7 @@ Each domain has its own reset. core_rst_n and axi_aresetn are asserted asynchron
 TAP and MBIST
 -------------
 
-The TAP follows IEEE 1149.1 on tck with the standard 16-state controller. tms and tdi are taken on the rising edge of tck, and tdo changes on the falling edge. tdo is always driven: it shows bit 0 of the register being shifted in Shift-IR and Shift-DR, and is 0 in every other state. trst_n low (asynchronously), or five rising edges of tck with tms high, puts the TAP in Test-Logic-Reset, which selects IDCODE and clears MBIST_CTRL.
+The TAP follows IEEE 1149.1 on tck with the standard 16-state controller. tms and tdi are taken on the rising edge of tck, and tdo changes on the falling edge. tdo is always driven: it shows bit 0 of the register being shifted in Shift-IR and Shift-DR, and is 0 in every other state. trst_n low (asynchronously), or five rising edges of tck with tms high, puts the TAP in Test-Logic-Reset, which selects IDCODE and clears MBIST_CTRL. trst_n low also sets tdo to 0 at once.
 
 The instruction register has 4 bits, captures 0001 in Capture-IR, and takes a new instruction in Update-IR.
 
@@ -581,6 +581,6 @@ MBIST runs in functional mode, and the TAP runs on tck in every mode.
 
 - test_mode changes only while every clock is stopped. scan_en changes only while tck, core_clk and axi_aclk are low.
 - With test_mode 1 the synchronizers pass core_rst_n and axi_aresetn straight to their registers. An assertion acts as in functional use, and after a release the first rising edge of each clock is an active one. core_rst_n and axi_aresetn are held high through scan test, and change in test mode only while every clock is stopped.
-- With test_mode 1 the macros' clock gates are held open, so each macro is clocked on every edge of the core tree and may be written by whatever its inputs hold. The macros' contents are not kept through scan test.
+- The macros' clock gates take scan_en as their test enable. They are held open while shifting, and in scan capture a macro is clocked only when its chip enable, loaded through the chains, is set, and may then be written by whatever its inputs hold. The macros' contents are not kept through scan test.
 - scan_out[k] follows the last flop of chain k in every mode, and carries the chain only while shifting.
 - The chains, the shift and capture protocol and the part of trst_n in it are given in *kiewa-trg integration notes*, section Scan test.

@@ -38,7 +38,7 @@ Resets
 
 Each domain has its own reset port. core_rst_n and axi_aresetn are asserted asynchronously and released through a ``reset_sync``, and the registers behind them reset synchronously, because the ASAP7 scan flops have no asynchronous reset. The configuration registers sit on axi_clk but are cleared by core_rst_n alone, through a second synchronizer of core_rst_n on axi_clk. axi_aresetn clears only the AXI handshake logic, so an AXI reset never changes settings under a running classifier.
 
-Every ready and valid output is forced low combinationally as soon as its reset asserts. The AXI readies are forced low while either reset is asserted, so the slave never accepts a weight write that a core in reset would lose. An access that was accepted and whose effect the core reset then lost responds SLVERR. In test mode the synchronizers are bypassed and the tester drives the resets directly.
+Every ready and valid output, and trig_flag, is forced low combinationally as soon as its reset asserts. The AXI readies are forced low while either reset is asserted, so the slave never accepts a weight write that a core in reset would lose. An access that was accepted and whose effect the core reset then lost responds SLVERR. In test mode the synchronizers are bypassed and the tester drives the resets directly.
 
 trst_n resets the TAP state machine, instruction register and MBIST control update bits directly, with non-scan asynchronous-reset flops (DFFASRHQNx1). tck is normally stopped in the field, so without this MBIST could start from a random power-up state and overwrite the weights. The reset lengths and what each reset clears are given in *kiewa-trg interface*, section Resets.
 
@@ -257,7 +257,7 @@ edge   stage
 3      masked sum, first level (four sums of four)
 4      masked sum, second level
 5      threshold compare, exceed bit per polarization
-6      coincidence hold, polarization count, candidate on a rising count
+6      coincidence hold, polarization count, candidate when the count reaches PT_COINC.count
 7      transport stage in the band
 8      transport into the output register at the east edge (trig_flag)
 =====  ==================================================================

@@ -59,8 +59,8 @@ set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
 set enable_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 set mux_cells [get_cells -filter "ref_name =~ AND2*" *clock_mux*]
 set select_pins [get_pins -of_objects $mux_cells -filter "lib_pin_name == B"]
-# The register clock gates take scan_en as their test enable, and their clocks arrive ahead of
-# their registers'. The macro gates take test_mode and have no path from scan_en.
+# Every clock gate, the macros' too, takes scan_en as its test enable. The register gates'
+# clocks arrive ahead of their registers'.
 set gate_cells [get_cells -filter "ref_name =~ ICG*" *]
 set gate_pins [get_pins -of_objects $gate_cells -filter "lib_pin_name == SE"]
 if {[llength $enable_pins] == 0 || [llength $select_pins] == 0 || [llength $gate_pins] == 0} {
