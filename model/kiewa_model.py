@@ -225,6 +225,7 @@ class Recorder:
         self.ring = [[None] * RING_WORDS for _ in range(POLARIZATIONS)]
         self.positions = []
         self.counts = []
+        self.planned = (0, 0)
         self.pairs = 0
         self.pending = None
         self.candidates = []
@@ -237,14 +238,20 @@ class Recorder:
     def frozen(self):
         return self.held is not None and self.held.freeze_cycle is not None
 
+    # The writer places the next word, and decides whether it jumps over the frozen window, when it
+    # writes the word before.
     def next_place(self):
-        if not self.positions:
-            return 0, 0
+        return self.planned
+
+    def plan_next(self):
         position = (self.positions[-1] + 1) % RING_WORDS
         if self.frozen() and position == self.held.first_position:
-            return (position + WINDOW_WORDS) % RING_WORDS, 0
-        return position, min(COUNT_CAP, self.counts[-1] + 1)
+            self.planned = ((position + WINDOW_WORDS) % RING_WORDS, 0)
+        else:
+            self.planned = (position, min(COUNT_CAP, self.counts[-1] + 1))
 
+    # releases[i] is the cycle whose edge releases window i. A candidate from that cycle on is taken,
+    # so its coincidence stage comes at least six cycles after the release.
     def release_due(self, cycle):
         index = len(self.windows) - 1
         if self.held is None or index >= len(self.releases) or self.releases[index] is None:
@@ -272,6 +279,7 @@ class Recorder:
         if window is not None and window.freeze_cycle is None and k == window.first_word + WINDOW_WORDS - 1:
             window.freeze_cycle = cycle
             self.freeze(window)
+        self.plan_next()
 
     def freeze(self, window):
         start = window.first_position

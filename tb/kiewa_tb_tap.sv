@@ -11,6 +11,7 @@ module kiewa_tb_tap (
   real     half_ns;                    // tck high and low phases
   real     phase_ns;                   // delay from start_clock to the first low phase
   bit      running = 1'b0;
+  bit      parked = 1'b1;              // the clock process waits for running, with no edge to come
   real     stretch_ns;                 // added once to the next low phase
   realtime t_capture;                  // rising edge that captured the last data register
   realtime t_update;                   // rising edge that entered Update-DR last
@@ -32,7 +33,9 @@ module kiewa_tb_tap (
 
   // CLOCK
   always begin
+    parked = 1'b1;
     wait (running);
+    parked = 1'b0;
     #(half_ns + stretch_ns);
     stretch_ns = 0.0;
     tck = 1'b1;
@@ -45,9 +48,10 @@ module kiewa_tb_tap (
     running = 1'b1;
   endtask
 
+  // A cycle under way still ends with its rising and falling edges.
   task automatic stop_clock();
     running = 1'b0;
-    wait (tck == 1'b0);
+    wait (parked);
   endtask
 
   // ONE TCK CYCLE

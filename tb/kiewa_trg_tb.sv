@@ -312,12 +312,17 @@ module kiewa_trg_tb;
   logic [63:0] ring [3][RING];
   int          word_pos [MAXW];
   int          word_cnt [MAXW];
+  int          word_cnt_max [MAXW];     // above word_cnt where words just after MBIST may have been lost
+  int          plan_pos;                // place of the next word, decided when the last one was written
+  int          plan_cnt;
+  int          plan_cnt_max;
   longint      squares [3][32];
   int          square_head;
   longint      held_until [3];
   int          held_before;
 
   int          win_state;
+  longint      win_release_edge;        // edge that releases the held window, -1 until known
   longint      win_first_word;
   longint      win_cand_word;
   int          win_first_pos;
@@ -330,6 +335,7 @@ module kiewa_trg_tb;
   int          windows_frozen;
   int          windows_released;
   realtime     freeze_time;
+  longint      freeze_edge;              // edge that wrote the last word of the window frozen last
 
   longint      n_cand;
   longint      n_busy;
@@ -359,6 +365,10 @@ module kiewa_trg_tb;
   longint      ctrl_edge [$];            // edge from which candidates see a forcing write's bits 1:0
   logic [31:0] ctrl_value [$];
   bit          m_mbist;                  // MBIST select has reached the core
+  bit          lost_open;                // MBIST select set and not yet cleared
+  realtime     lost_from;                // words completed from here to lost_to are lost
+  realtime     lost_to;
+  realtime     lost_maybe;               // and up to here they may be lost
   longint      flag_due [$];             // candidates whose trig_flag is still to come
   int          flag_pol [$];
   int          flags_seen;
@@ -421,8 +431,10 @@ module kiewa_trg_tb;
   int ro_ready_pct;
   int ro_stall_pct;                     // chance per cycle that a long stall starts
   int ro_stall_left;
-  bit ro_keep_last;                     // hold the last beat until ro_let_last
+  bit ro_keep_last;                     // hold the last beat until ro_let_last, or take it at ro_last_at
   bit ro_let_last;
+  longint ro_last_at;                   // edge that takes the held last beat, -1 for none
+  longint ro_last_edge;                 // edge that took the last beat of the last window
 
   bit          trst_released;
   logic        core_rst_seen;            // core_rst_n was low at the last edge
@@ -559,7 +571,7 @@ module kiewa_trg_tb;
               wmem[addr[14:7]][4 * addr[6:2] + 1], wmem[addr[14:7]][4 * addr[6:2]]};
     end
     case (addr)
-      A_ID: return ID_VALUE;
+      A_ID: return {ID_VALUE[31:16], 8'(columns), ID_VALUE[7:0]};
       A_CTRL: return reg_ctrl;
       A_IN_SHIFT: return reg_in_shift;
       A_PT_PAIRS: return reg_pt_pairs;
@@ -599,6 +611,7 @@ module kiewa_trg_tb;
     end
     held_before = 0;
     win_state = W_IDLE;
+    win_release_edge = -1;
     n_cand = 0;
     n_busy = 0;
     n_stale = 0;
@@ -623,36 +636,68 @@ module kiewa_trg_tb;
     ro_hold = 1'b0;
   endfunction
 
-  function automatic void next_place(output int pos, output int cnt);
-    int last;
+  // The writer places the next word, and decides whether it jumps over the frozen window, when it
+  // writes the word before.
+  function automatic void next_place(output int pos, output int cnt, output int cnt_max);
     if (words_written == 0) begin
       pos = 0;
       cnt = 0;
+      cnt_max = 0;
       return;
     end
-    last = int'((words_written - 1) % MAXW);
-    pos = (word_pos[last] + 1) % RING;
-    if (win_state == W_HELD && pos == win_first_pos) begin
-      pos = (pos + WIN) % RING;
-      cnt = 0;
-    end else begin
-      cnt = (word_cnt[last] + 1 > CAP) ? CAP : word_cnt[last] + 1;
+    pos = plan_pos;
+    cnt = plan_cnt;
+    cnt_max = plan_cnt_max;
+  endfunction
+
+  // MBIST select at the core, from the edge of the update that sets or clears it
+  function automatic void select_update(input bit select, input realtime update);
+    if (select && !lost_open) begin
+      lost_open = 1'b1;
+      lost_from = update - period_ns;
+      for (int p = 0; p < 3; p++)
+        for (int i = 0; i < RING; i++)
+          ring[p][i] = 'x;
+    end else if (!select && lost_open) begin
+      lost_open = 1'b0;
+      lost_to = update;
+      lost_maybe = update + 5 * period_ns;
     end
   endfunction
 
   function automatic void write_word(input logic [11:0] late [3][2]);
     int pos;
     int cnt;
+    int cnt_max;
     longint k;
+    realtime edge_time;
+    bit lost;
+    bit maybe_lost;
     k = words_written;
-    next_place(pos, cnt);
+    next_place(pos, cnt, cnt_max);
+
+    // Select reaches the core within three cycles of its update, so words near either end may or may not be lost.
+    edge_time = $realtime + 0.001;
+    lost = edge_time >= lost_from && (lost_open || edge_time <= lost_to);
+    maybe_lost = !lost_open && edge_time > lost_to && edge_time <= lost_maybe;
     for (int p = 0; p < 3; p++)
-      ring[p][pos] = {16'(2 * k), late[p][1], late[p][0], pending[p][1], pending[p][0]};
+      ring[p][pos] = (lost || maybe_lost) ? 'x : {16'(2 * k), late[p][1], late[p][0], pending[p][1], pending[p][0]};
     word_pos[k % MAXW] = pos;
     word_cnt[k % MAXW] = cnt;
+    word_cnt_max[k % MAXW] = cnt_max;
     words_written++;
     if (win_state == W_FILL && k == win_first_word + WIN - 1)
       freeze();
+
+    plan_pos = (pos + 1) % RING;
+    if (win_state == W_HELD && plan_pos == win_first_pos) begin
+      plan_pos = (plan_pos + WIN) % RING;
+      plan_cnt = 0;
+      plan_cnt_max = 0;
+    end else begin
+      plan_cnt = (lost || maybe_lost) ? 0 : (cnt + 1 > CAP) ? CAP : cnt + 1;
+      plan_cnt_max = lost ? 0 : (cnt_max + 1 > CAP) ? CAP : cnt_max + 1;
+    end
   endfunction
 
   // pairs_before counts the pairs taken ahead of the candidate's cycle, so the candidate word is the word
@@ -661,14 +706,19 @@ module kiewa_trg_tb;
     longint k;
     int pos;
     int cnt;
+    int cnt_max;
     int outcome;
     k = pairs_before / 2;
     if (k < words_written) begin
       pos = word_pos[k % MAXW];
       cnt = word_cnt[k % MAXW];
+      cnt_max = word_cnt_max[k % MAXW];
     end else begin
-      next_place(pos, cnt);
+      next_place(pos, cnt, cnt_max);
     end
+    if (cnt < int'(reg_pt_pre) && cnt_max >= int'(reg_pt_pre) && reg_ctrl[0] && !m_mbist && win_state == W_IDLE)
+      fail($sformatf("bench: candidate word %0d has %0d to %0d contiguous words after MBIST, PT_PRE %0d", k, cnt,
+                     cnt_max, reg_pt_pre));
     n_cand++;
     if (!reg_ctrl[0]) begin
       outcome = DISABLED;
@@ -692,6 +742,7 @@ module kiewa_trg_tb;
       win_pol = pol;
       win_pre = reg_pt_pre;
       win_state = W_FILL;
+      win_release_edge = -1;
       windows_taken++;
       if (win_first_word + WIN <= words_written)
         freeze();
@@ -714,8 +765,10 @@ module kiewa_trg_tb;
     int number;
     int held;
 
-    // forcing writes that have reached this edge
+    // a release due at this edge, and forcing writes that have reached it
     edge_now = core_edges + 1;
+    if (win_state == W_HELD && win_release_edge >= 0 && edge_now >= win_release_edge)
+      model_release();
     while (ctrl_edge.size() > 0 && ctrl_edge[0] <= edge_now) begin
       reg_ctrl = ctrl_value.pop_front();
       void'(ctrl_edge.pop_front());
@@ -780,6 +833,7 @@ module kiewa_trg_tb;
     if (win_state != W_HELD)
       fail("model: a window was released that the model does not hold");
     win_state = W_IDLE;
+    win_release_edge = -1;
     windows_released++;
   endfunction
 
@@ -830,17 +884,21 @@ module kiewa_trg_tb;
     if (ro_valid === 1'b1 && ro_ready === 1'b1) begin
       ro_beats_total++;
       if (!exp_ready) begin
-        fail($sformatf("readout beat %0d without an accepted window", ro_beat));
+        fail($sformatf("readout beat %0d without an accepted window: %h", ro_beat, ro_data));
       end else if (ro_data !== exp_beat[ro_beat]) begin
         fail($sformatf("readout beat %0d: %h, expected %h", ro_beat, ro_data, exp_beat[ro_beat]));
       end
       check(ro_last === (ro_beat == BEATS - 1),
             $sformatf("ro_last %b on beat %0d", ro_last, ro_beat));
+      // The window is released at the edge after its last beat is taken.
       if (ro_beat == BEATS - 1) begin
         ro_beat = 0;
         ro_windows++;
+        ro_last_edge = core_edges + 1;
         exp_ready = 1'b0;
-        model_release();
+        if (win_state != W_HELD)
+          fail("model: a window was read out that the model does not hold");
+        win_release_edge = core_edges + 2;
       end else begin
         ro_beat++;
       end
@@ -1023,6 +1081,7 @@ module kiewa_trg_tb;
     win_state = W_HELD;
     windows_frozen++;
     freeze_time = $realtime;
+    freeze_edge = core_edges + 1;
     m_prior_score = m_last_score;
     m_prior_accept = m_last_accept;
     m_prior_error = m_desc_error;
@@ -1150,7 +1209,7 @@ module kiewa_trg_tb;
       ro_stall_left = $urandom_range(60, 10);
     end
     if (ro_keep_last && ro_beat == BEATS - 1 && !ro_let_last)
-      ready = 1'b0;
+      ready = (ro_last_at >= 0 && core_edges + 1 == ro_last_at);
     ro_ready = ready;
   end
 
@@ -1389,12 +1448,17 @@ module kiewa_trg_tb;
   longint aw_edge = 0;                  // edges of the last address and data handshakes
   longint w_edge = 0;
   longint w_edge_before = 0;
+  longint ar_edge = 0;                  // edge of the last read address handshake
+  longint r_rise_edge = 0;              // edge at which rvalid rose last
+  bit     rvalid_last = 1'b0;
   int     flag_twice = 0;               // cycles with trig_flag high in the cycle before too
   bit     flag_last = 1'b0;
   longint flag_watch_from = 0;          // flag_watch_edge takes the first trig_flag launched after this edge
   longint flag_watch_edge = -1;         // edge that launched it, -1 until then
 
   always @(posedge pre_axi) begin
+    if (axi_arvalid === 1'b1 && axi_arready === 1'b1)
+      ar_edge = core_edges + 1;
     if (axi_awvalid === 1'b1 && axi_awready === 1'b1)
       aw_edge = core_edges + 1;
     if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
@@ -1404,6 +1468,9 @@ module kiewa_trg_tb;
   end
 
   always @(posedge pre_core) begin
+    if (axi_rvalid === 1'b1 && !rvalid_last)
+      r_rise_edge = core_edges;
+    rvalid_last = axi_rvalid === 1'b1;
     if (trig_flag === 1'b1 && flag_last)
       flag_twice++;
     flag_last = trig_flag === 1'b1;
@@ -2174,6 +2241,9 @@ module kiewa_trg_tb;
     longint writes_before;
     longint reads_before;
     realtime presented;
+    realtime commit_time;
+    realtime reset_phase [2] = '{0.3, 0.1};
+    int commits_met [2] = '{0, 0};
     int t;
 
     power_up(1'b1);
@@ -2272,14 +2342,14 @@ module kiewa_trg_tb;
               reg_read(A_WEIGHT + 16'(128 * t + 4 * j), data);
               read_word[32 * j +: 32] = data;
             end
-            // A commit lost to the reset may or may not have reached the macros, but never in part.
+            // A commit that the reset meets is written whole with OKAY or kept with SLVERR.
             if (presented < t_reset)
               check(resp === OKAY && read_word === new_word,
                     $sformatf("weight commit answered before the core reset: bresp %b, word %0d %s", resp, t,
                               (read_word === new_word) ? "written" : "not written"));
             else
-              check(resp === SLVERR && (read_word === new_word || read_word === old_word),
-                    $sformatf("weight commit lost at offset %0d: bresp %b, word %0d %s", off, resp, t,
+              check((resp === OKAY && read_word === new_word) || (resp === SLVERR && read_word === old_word),
+                    $sformatf("weight commit met by a core reset at offset %0d: bresp %b, word %0d %s", off, resp, t,
                               (read_word === new_word) ? "written" : (read_word === old_word) ? "kept" : "partly written"));
             for (int b = 0; b < 96; b++)
               wmem[t][b] = read_word[8 * b +: 8];
@@ -2293,6 +2363,59 @@ module kiewa_trg_tb;
         endcase
       end
     end
+
+    // core reset 300 ps and 100 ps into each core cycle after a weight commit is taken, held 9 cycles
+    for (int w = 60; w <= 72; w++)
+      load_word(w, random_word());
+    foreach (reset_phase[phase]) begin
+      for (int off = 0; off <= 12; off++) begin
+        t = 60 + off;
+        old_word = shadow_word(t);
+        new_word = random_word();
+        for (int j = 0; j < 23; j++)
+          reg_write(A_WEIGHT + 16'(128 * t + 4 * j), new_word[32 * j +: 32]);
+        commit_time = u_axi.w_time;
+        fork
+          u_axi.write(A_WEIGHT + 16'(128 * t + 4 * 23), new_word[32 * 23 +: 32], 4'hF, resp, done);
+          begin
+            wait (u_axi.w_time != commit_time);
+            commit_time = u_axi.w_time;
+            #(commit_time + off * period_ns + reset_phase[phase] - $realtime);
+            core_rst_n = 1'b0;
+            t_reset = $realtime;
+            #(9 * period_ns);
+            core_rst_n = 1'b1;
+          end
+        join
+        check(done && u_axi.aw_time == commit_time,
+              $sformatf("weight commit with a core reset %0d cycles after it: done %0d, address at %0.3f ns, data at %0.3f ns",
+                        off, done, u_axi.aw_time, commit_time));
+        core_cycles(4);
+        presented = u_axi.b_time - 2.0 * period_ns;
+        for (int j = 0; j < 24; j++) begin
+          reg_read(A_WEIGHT + 16'(128 * t + 4 * j), data);
+          read_word[32 * j +: 32] = data;
+        end
+        if (presented < t_reset)
+          check(resp === OKAY && read_word === new_word,
+                $sformatf("weight commit answered before a core reset %0d cycles after it: bresp %b, word %0d %s", off,
+                          resp, t, (read_word === new_word) ? "written" : "not written"));
+        else
+          check((resp === OKAY && read_word === new_word) || (resp === SLVERR && read_word === old_word),
+                $sformatf("weight commit met by a core reset %0d cycles and %0.0f ps after it: bresp %b, word %0d %s",
+                          off, 1000.0 * reset_phase[phase], resp, t, (read_word === new_word) ? "written" :
+                          (read_word === old_word) ? "kept" : "partly written"));
+        if (presented >= t_reset)
+          commits_met[resp === OKAY]++;
+        for (int b = 0; b < 96; b++)
+          wmem[t][b] = read_word[8 * b +: 8];
+      end
+    end
+    note($sformatf("weight commits met by a core reset: %0d answered OKAY, %0d answered SLVERR", commits_met[1],
+                   commits_met[0]));
+    check(commits_met[0] > 0 && commits_met[1] > 0,
+          $sformatf("bench: the core resets met %0d commits answered SLVERR and %0d answered OKAY, not both kinds",
+                    commits_met[0], commits_met[1]));
 
     // a weight word written while the core is in reset is taken only after it
     new_word = random_word();
@@ -2385,6 +2508,7 @@ module kiewa_trg_tb;
     // trst_n while MBIST_CTRL shifts clears the control bits and starts no run
     u_tap.ir_scan(IR_MBIST_CTRL, captured);
     u_tap.dr_scan(2, 64'b10, shifted);
+    select_update(1'b1, u_tap.t_edge);
     reg_read(A_WEIGHT + 16'(128 * 2), data, SLVERR);
     u_tap.step(1'b1, 1'b0, captured[0]);
     u_tap.step(1'b0, 1'b0, captured[0]);
@@ -2392,6 +2516,7 @@ module kiewa_trg_tb;
     u_tap.step(1'b0, 1'b1, captured[0]);
     #1.3;
     u_tap.trst_n = 1'b0;
+    select_update(1'b0, $realtime);
     #10.0;
     u_tap.trst_n = 1'b1;
     u_tap.step(1'b0, 1'b0, captured[0]);
@@ -2615,6 +2740,7 @@ module kiewa_trg_tb;
     logic [63:0] shifted;
     u_tap.ir_scan(IR_MBIST_CTRL, captured);
     u_tap.dr_scan(2, 64'b10, shifted);
+    select_update(1'b1, u_tap.t_edge);
     u_tap.dr_scan(2, 64'b11, shifted);
     mbist_start_time = u_tap.t_update;
     u_tap.ir_scan(IR_MBIST_STATUS, captured);
@@ -2699,6 +2825,7 @@ module kiewa_trg_tb;
     logic [63:0] shifted;
     u_tap.ir_scan(IR_MBIST_CTRL, captured);
     u_tap.dr_scan(2, 64'b00, shifted);
+    select_update(1'b0, u_tap.t_edge);
     m_mbist = 1'b0;
     for (int w = 0; w < 256; w++)
       wmem_known[w] = 1'b0;
@@ -2752,6 +2879,7 @@ module kiewa_trg_tb;
     // select hands the memories to MBIST and refuses functional access
     u_tap.ir_scan(IR_MBIST_CTRL, captured);
     u_tap.dr_scan(2, 64'b10, shifted);
+    select_update(1'b1, u_tap.t_edge);
     core_cycles(10);
     reg_read(A_WEIGHT + 16'(128 * 85), data, SLVERR);
     reg_write(A_WEIGHT + 16'(128 * 85), $urandom, 4'hF, SLVERR);
@@ -3264,9 +3392,142 @@ module kiewa_trg_tb;
     check_counters("forced candidate after MBIST");
   endtask
 
+  // MBIST WITH SAMPLES FLOWING
+  // a whole run from the TAP, polled until done and then deselected
+  task automatic mbist_whole_run(input string what);
+    logic [63:0] shifted;
+    int polls;
+    mbist_start();
+    polls = 0;
+    do begin
+      u_tap.dr_scan(1, 64'b0, shifted);
+      polls++;
+    end while (shifted[0] !== 1'b1 && polls < 1000);
+    u_tap.dr_scan(21, 64'b0, shifted);
+    check(shifted[0] === 1'b1, $sformatf("%s: MBIST done %b after %0d polls", what, shifted[0], polls));
+    mbist_check(shifted[20:0], what);
+    mbist_release();
+  endtask
+
+  // Words completed while MBIST holds the macros are lost, so a forced candidate delay cycles after
+  // select is cleared is stale, and the next window holds only samples taken after the run.
+  task automatic mbist_then_window(input int delay);
+    string what;
+    what = $sformatf("forced candidate %0d cycles after MBIST", delay);
+    check_status_idle();
+    mbist_whole_run(what);
+    core_cycles(delay);
+    reg_write(A_PT_PRE, 127);
+    reg_write(A_CTRL, 32'h7);
+    core_cycles(20);
+    check(cand_outcome[$] == STALE, {"bench: not stale, ", what});
+    check_counters(what);
+
+    // MBIST overwrote the weights
+    load_random(0, 3);
+    net_one();
+    core_cycles(300);
+    reg_write(A_CTRL, 32'h7);
+    check(cand_outcome[$] == TAKEN, {"bench: the window after it not taken, ", what});
+    finish_window();
+    check_counters({"window after the ", what});
+    reg_write(A_CTRL, 0);
+  endtask
+
+  // trst_n after a whole run, then the documented program: the select update of step 3 starts nothing,
+  // so done still shows the run before, and steps 4 to 7 read done at the 372nd rising edge of tck.
+  task automatic trst_after_run(input realtime low_ns);
+    logic [3:0] captured;
+    logic [63:0] shifted;
+    realtime start;
+    string what;
+
+    what = $sformatf("trst_n low for %0.1f ns after a run", low_ns);
+    @(negedge tck);
+    #1.3;
+    u_tap.trst_n = 1'b0;
+    #(low_ns);
+    u_tap.trst_n = 1'b1;
+    u_tap.step(1'b0, 1'b0, captured[0]);
+    u_tap.ir_scan(IR_MBIST_CTRL, captured);
+    check(captured === 4'b0001, $sformatf("%s: instruction register captured %b", what, captured));
+    u_tap.dr_scan(2, 64'b10, shifted);
+    select_update(1'b1, u_tap.t_edge);
+    m_mbist = 1'b1;
+    u_tap.idle(30);
+    u_tap.ir_scan(IR_MBIST_STATUS, captured);
+    u_tap.dr_scan(21, 64'b0, shifted);
+    check(shifted[0] === 1'b1, $sformatf("%s: MBIST_STATUS %h 30 tck cycles after the select update, done %b", what,
+                                         shifted[20:0], shifted[0]));
+    mbist_check(shifted[20:0], {what, ", after the select update"});
+
+    // steps 4 to 7
+    u_tap.ir_scan(IR_MBIST_CTRL, captured);
+    u_tap.dr_scan(2, 64'b11, shifted);
+    start = u_tap.t_edge;
+    u_tap.ir_scan(IR_MBIST_STATUS, captured);
+    u_tap.idle(359);
+    u_tap.dr_scan(21, 64'b0, shifted);
+    check(u_tap.t_capture > start + 3719.9 && u_tap.t_capture < start + 3720.1,
+          $sformatf("bench: step 7 captured %0.2f ns after the start", u_tap.t_capture - start));
+    check(shifted[0] === 1'b1, $sformatf("%s: MBIST_STATUS %h at the 372nd rising edge of tck after the start, done %b",
+                                         what, shifted[20:0], shifted[0]));
+    mbist_check(shifted[20:0], {what, ", step 7"});
+    mbist_release();
+  endtask
+
+  // Updates that leave run at 1 start nothing, even across a change of select, so done keeps the run before.
+  task automatic mbist_run_kept();
+    logic [3:0] captured;
+    logic [63:0] shifted;
+    int polls;
+    mbist_start();
+    polls = 0;
+    do begin
+      u_tap.dr_scan(1, 64'b0, shifted);
+      polls++;
+    end while (shifted[0] !== 1'b1 && polls < 1000);
+    check(shifted[0] === 1'b1, "MBIST done never rose ahead of the updates that keep run at 1");
+    u_tap.ir_scan(IR_MBIST_CTRL, captured);
+    u_tap.dr_scan(2, 64'b11, shifted);
+    u_tap.dr_scan(2, 64'b01, shifted);
+    select_update(1'b0, u_tap.t_edge);
+    m_mbist = 1'b0;
+    u_tap.dr_scan(2, 64'b11, shifted);
+    select_update(1'b1, u_tap.t_edge);
+    m_mbist = 1'b1;
+    u_tap.idle(30);
+    u_tap.ir_scan(IR_MBIST_STATUS, captured);
+    u_tap.dr_scan(21, 64'b0, shifted);
+    check(shifted[0] === 1'b1, $sformatf("MBIST_STATUS %h after updates that keep run at 1, done %b", shifted[20:0],
+                                         shifted[0]));
+    mbist_check(shifted[20:0], "after updates that keep run at 1");
+    mbist_release();
+  endtask
+
+  task automatic test_mbist_samples();
+    int delays [5] = '{4, 11, 19, 28, 40};
+    realtime lows [3] = '{10.0, 12.5, 15.0};
+    noise_amp = 40;
+    adc_valid_pct = 100;
+    adc_mode = ADC_NOISE;
+    reg_write(A_CTRL, 0);
+    net_one();
+    core_cycles(100);
+    foreach (delays[i])
+      mbist_then_window(delays[i]);
+
+    mbist_whole_run("run before trst_n");
+    foreach (lows[i])
+      trst_after_run(lows[i]);
+    mbist_run_kept();
+    check_counters("MBIST with samples flowing");
+    check_status_idle();
+  endtask
+
   // CTRL bit 2 reads 0, and the ID register carries the revision.
   task automatic test_force_axi();
-    reg_expect(A_ID, ID_VALUE, "ID");
+    reg_expect(A_ID, {ID_VALUE[31:16], 8'(columns), ID_VALUE[7:0]}, "ID");
     reg_write(A_CTRL, 32'h6);
     reg_expect(A_CTRL, 32'h2, "CTRL after a forcing write");
     reg_write(A_CTRL, 32'hFFFF_FFFC);
@@ -3278,6 +3539,224 @@ module kiewa_trg_tb;
     check_counters("forcing writes to CTRL");
   endtask
 
+
+  // RELEASE RACE
+  // Window A is taken on word RACE_WORD, so it holds ring positions 36 to 163, and a candidate comes
+  // near the release of A on a later word.
+  localparam int RACE_WORD = 100;
+  localparam int RACE_READOUT = 0;
+  localparam int RACE_REJECT = 1;
+  localparam int RACE_REFUSE = 2;
+
+  longint release_low;                  // the release edge of A lies this many edges after its freeze or later
+  longint release_high;                 // and this many or fewer
+
+  function automatic string race_kind(input int kind);
+    if (kind == RACE_REJECT)
+      return "rejected";
+    return "refused";
+  endfunction
+
+  // edge that takes the given pair, with a pair taken in every cycle
+  function automatic longint pair_edge(input longint pair);
+    return core_edges + 1 + pair - pairs_taken;
+  endfunction
+
+  task automatic race_start(input int kind);
+    fresh_core();
+    net_one();
+    if (kind == RACE_REFUSE)
+      reg_write(A_NUM_LAYERS, 0);
+    if (kind == RACE_REJECT)
+      reg_write(A_SCORE_THRESH, 32'h7F_FFFF);
+    reg_write(A_PT_PAIRS, 4);
+    reg_write(A_PT_PRE, 64);
+    reg_write(A_PT_THRESH, 100_000);
+    reg_write(A_CTRL, (kind == RACE_REJECT) ? 1 : 3);
+    ro_keep_last = kind == RACE_READOUT;
+    ro_let_last = 1'b0;
+    ro_last_at = -1;
+    noise_amp = 40;
+    adc_valid_pct = 100;
+    adc_mode = ADC_NOISE;
+    force_at_word(RACE_WORD, reg_ctrl | 32'h4);
+    check(cand_outcome[$] == TAKEN && win_first_pos == RACE_WORD - 64, "bench: window A of the release race not taken");
+  endtask
+
+  // The sink takes the last beat of A at edge L, so A is released at L + 1 while the writer comes back to
+  // A's first word. A candidate on the word just before A then reaches its coincidence stage gap edges
+  // after L, and is taken only from L + 7 on, with its window in ring order.
+  task automatic race_readout(input int gap, input bit first_pair);
+    longint word;
+    longint pair;
+    longint take_edge;
+    longint last_edge;
+    string which;
+    string what;
+
+    which = first_pair ? "first" : "second";
+    what = $sformatf("coincidence stage %0d edges after the last beat of A, %s pair", gap, which);
+    race_start(RACE_READOUT);
+    @(negedge core_clk);
+    word = RACE_WORD - 64 - 1 + RING;
+    pair = 2 * word + (first_pair ? 0 : 1);
+    take_edge = pair_edge(pair);
+    last_edge = take_edge + 6 - gap;
+    pulse_at_pair(pair, 1, 300, 1);
+    ro_last_at = last_edge;
+    while (core_edges + 1 < last_edge)
+      @(negedge core_clk);
+    check(ro_beat == BEATS - 1 && ro_valid === 1'b1, {"bench: the last beat of A is not waiting, ", what});
+    while (core_edges < take_edge + 12 || core_edges < last_edge + 2)
+      @(negedge core_clk);
+    ro_keep_last = 1'b0;
+    ro_last_at = -1;
+    check(ro_last_edge == last_edge,
+          $sformatf("bench: the last beat of A was taken at edge %0d, planned %0d", ro_last_edge, last_edge));
+    check(word_pos[word % MAXW] == RACE_WORD - 65 && cand_word[$] == word &&
+          cand_outcome[$] == (gap >= 7 ? TAKEN : BUSY), {"bench: candidate of the release race, ", what});
+    check_counters({"release race, ", what});
+
+    // the window of the candidate, or else the next window, which starts after the writer's jump
+    if (cand_outcome[$] != TAKEN)
+      force_at_word(word + 66, 32'h7);
+    finish_window();
+    check_counters({"release race, window after it, ", what});
+  endtask
+
+  // Back-to-back STATUS reads from from_edge until busy reads 0 or a read reaches until_edge, where
+  // the next window may be taken. Each read takes STATUS at an edge between its address handshake
+  // and the edge that raises rvalid, which bounds the release.
+  task automatic release_polls(input longint from_edge, input longint until_edge);
+    logic [31:0] status;
+    logic [1:0] resp;
+    bit done;
+    int polls;
+    while (core_edges < from_edge)
+      @(negedge core_clk);
+    polls = 0;
+    do begin
+      u_axi.read(A_STATUS, status, resp, done);
+      check(done && resp === OKAY, "STATUS read while window A is classified");
+      polls++;
+      if (r_rise_edge <= until_edge) begin
+        if (status[1] === 1'b1 && ar_edge - freeze_edge > release_low)
+          release_low = ar_edge - freeze_edge;
+        if (status[1] === 1'b0 && r_rise_edge - 1 - freeze_edge < release_high)
+          release_high = r_rise_edge - 1 - freeze_edge;
+      end
+    end while (status[1] === 1'b1 && ar_edge < until_edge && polls < 2000);
+    if (win_state == W_HELD && win_release_edge < 0)
+      model_release();
+  endtask
+
+  // A rejected or refused window is released at the edge at which STATUS.busy falls. The polls of the
+  // first runs bound that edge, and a later run puts a candidate at offset edges after the freeze. Where
+  // the bounds leave the outcome open, the candidate's window is left to be rejected or refused, so
+  // that the counters alone show whether it was taken.
+  localparam int RACE_NONE = 0;
+  localparam int RACE_KNOWN = 1;
+  localparam int RACE_OPEN = 2;
+
+  task automatic race_release(input int kind, input int phase, input int mode, input longint offset, output bit taken);
+    logic [31:0] status;
+    logic [31:0] busy;
+    logic [31:0] count;
+    longint pair;
+    longint low;
+    longint high;
+    string what;
+
+    what = $sformatf("%s window, candidate %0d edges after the freeze", race_kind(kind), offset);
+    race_start(kind);
+    wait (win_state == W_HELD);
+    @(negedge core_clk);
+    low = release_low;
+    high = release_high;
+    if (mode != RACE_NONE) begin
+      win_release_edge = freeze_edge + high;
+      pair = pairs_taken + (freeze_edge + offset) - (core_edges + 1);
+      pulse_at_pair(pair, 1, 300, 1);
+    end
+    release_polls(freeze_edge + 10 + phase, (mode == RACE_NONE) ? freeze_edge + 100_000 : freeze_edge + offset + 6);
+
+    // settings for the next window once A is released
+    while (mode != RACE_NONE && core_edges < freeze_edge + high + 2)
+      @(negedge core_clk);
+    if (mode != RACE_OPEN) begin
+      if (kind == RACE_REJECT)
+        reg_write(A_CTRL, 3);
+      else
+        reg_write(A_NUM_LAYERS, 1);
+    end
+    taken = 1'b0;
+    if (mode != RACE_NONE) begin
+      while (core_edges < freeze_edge + offset + 2)
+        @(negedge core_clk);
+      check(cand_outcome[$] == ((offset < high) ? BUSY : TAKEN), {"bench: candidate of the release race, ", what});
+      check(mode == RACE_OPEN || offset < low || offset >= high, {"bench: outcome of the release race open, ", what});
+      if (cand_outcome[$] == TAKEN)
+        finish_window();
+    end
+    core_cycles(20);
+    if (mode == RACE_OPEN) begin
+      wait_idle(200, status);
+      reg_read(A_COUNT_BUSY, busy);
+      reg_read(A_COUNT_TAKEN, count);
+      taken = count == 32'(n_taken + 1);
+      check((busy == 32'(n_busy) && count == 32'(n_taken)) || (busy == 32'(n_busy - 1) && taken),
+            $sformatf("release race, %s: COUNT_BUSY %0d and COUNT_TAKEN %0d, expected %0d and %0d or one taken", what,
+                      busy, count, n_busy, n_taken));
+    end else begin
+      check_counters({"release race, ", what});
+      taken = cand_outcome.size() > 0 && cand_outcome[$] == TAKEN && mode == RACE_KNOWN;
+    end
+    if (kind == RACE_REFUSE)
+      reg_write(A_STATUS, 32'h8);
+  endtask
+
+  task automatic test_release_race();
+    int mode;
+    bit taken;
+    bit seen_taken;
+    longint step;
+
+    load_random(0, 3);
+    for (int gap = 0; gap <= 7; gap++)
+      race_readout(gap, 1'b0);
+    race_readout(6, 1'b1);
+    race_readout(7, 1'b1);
+
+    // Reads come every eight edges, so four runs with their polls two edges apart bound the release to
+    // about four edges.
+    for (int kind = RACE_REJECT; kind <= RACE_REFUSE; kind++) begin
+      release_low = 0;
+      release_high = 1_000_000;
+      for (int phase = 0; phase < 4; phase++)
+        race_release(kind, 2 * phase, RACE_NONE, 0, taken);
+      note($sformatf("release of a %s window %0d to %0d edges after its freeze", race_kind(kind), release_low,
+                     release_high));
+      check(release_high - release_low <= 4, $sformatf("bench: STATUS polls bound the release only to %0d to %0d edges",
+                                                       release_low, release_high));
+
+      // candidates whose coincidence stage comes from the earliest release edge to seven edges after the latest
+      seen_taken = 1'b0;
+      step = -1;
+      for (longint offset = release_low - 6; offset <= release_high + 1; offset++) begin
+        mode = (offset < release_low || offset >= release_high) ? RACE_KNOWN : RACE_OPEN;
+        race_release(kind, 2 * int'(offset % 4), mode, offset, taken);
+        check(!seen_taken || taken, $sformatf("a candidate %0d edges after the freeze of a %s window was not taken, %s",
+                                              offset, race_kind(kind), "though an earlier one was"));
+        if (taken && !seen_taken)
+          step = offset;
+        seen_taken |= taken;
+      end
+      note($sformatf("candidates after a %s window taken from %0d edges after its freeze", race_kind(kind), step));
+      check(release_low <= release_high,
+            $sformatf("STATUS.busy fell %0d to %0d edges after the freeze in different runs", release_low, release_high));
+    end
+    check_status_idle();
+  endtask
 
   // MAIN
   initial begin
@@ -3317,6 +3796,12 @@ module kiewa_trg_tb;
     latency_min = 1000;
     columns = 12;
     m_mbist = 1'b0;
+    lost_open = 1'b0;
+    lost_from = 0;
+    lost_to = -1;
+    lost_maybe = -1;
+    ro_last_at = -1;
+    ro_last_edge = -1;
     for (int t = 0; t < 256; t++)
       wmem_known[t] = 1'b0;
     shadow_reset();
@@ -3406,6 +3891,7 @@ module kiewa_trg_tb;
     if (test_name == "mbist") begin
       test_mbist();
       test_force_mbist();
+      test_mbist_samples();
       finish_run();
     end
   end
@@ -3423,6 +3909,7 @@ module kiewa_trg_tb;
     if (test_name == "window") begin
       test_window();
       test_force_window();
+      test_release_race();
       finish_run();
     end
   end

@@ -254,6 +254,44 @@ def test_window_taken_once_count_reaches_pt_pre():
     assert tags == [2 * (JUMP_WORD + i) & 0xFFFF for i in range(128)]
 
 
+# RELEASE RACE
+# Word JUMP_WORD - 1 lies just before window A's first position and is written at cycle RACE_WRITE,
+# where the writer places the word after it.
+RACE_WRITE = 2 * JUMP_WORD - 1
+
+
+def run_release_race(release, spike):
+    stream = spike_stream(RACE_WRITE + 600, {800, spike})
+    return km.run_stream(stream, spike_config(), km.random_weights(3, 2), releases=[release])
+
+
+def test_release_after_the_write_still_jumps():
+    record = run_release_race(RACE_WRITE + 1, RACE_WRITE)
+    assert record.positions[JUMP_WORD - 1] == 335
+    assert record.positions[JUMP_WORD] == 464
+    assert record.counts[JUMP_WORD] == 0
+    assert record.candidates[1].outcome == km.BUSY
+    assert record.counter["busy"] == 1
+
+
+def test_candidate_in_the_release_cycle_is_taken_in_ring_order():
+    record = run_release_race(RACE_WRITE, RACE_WRITE)
+    candidate = record.candidates[1]
+    assert (candidate.word, candidate.outcome) == (JUMP_WORD - 1, km.TAKEN)
+    assert record.positions[JUMP_WORD] == 336
+    window = record.windows[1]
+    assert window.first_position == 271
+    tags = [word >> 48 for word in window.words[0]]
+    assert tags == [2 * (JUMP_WORD - 65 + i) & 0xFFFF for i in range(128)]
+
+
+def test_candidate_a_cycle_before_the_release_is_busy():
+    record = run_release_race(RACE_WRITE, RACE_WRITE - 1)
+    assert record.candidates[1].outcome == km.BUSY
+    assert record.positions[JUMP_WORD] == 336
+    assert record.counter["busy"] == 1
+
+
 def test_candidate_while_frozen_is_busy():
     record = km.run_stream(spike_stream(1400, {800, 1200}), spike_config(), km.random_weights(3, 2))
     assert [c.outcome for c in record.candidates] == [km.TAKEN, km.BUSY]
