@@ -385,6 +385,12 @@ module kiewa_trg_tb;
   logic        ro_hold;                  // beat offered and not taken at the last edge
   logic [127:0] ro_hold_data;
   logic        ro_hold_last;
+  longint      rate_first;               // edge that offered beat 0 of the window under way, -1 for none
+  bit          rate_ready;               // ro_ready high at every edge since then
+  int          rate_adc;                 // edges since then with adc_valid high
+  int          rate_cycles [$];          // per window, edges from beat 0 offered to beat 192 taken
+  bit          rate_ready_all [$];
+  int          rate_adc_high [$];
 
   // classifier
   logic signed [7:0] act [2][4096];
@@ -935,6 +941,30 @@ module kiewa_trg_tb;
       end else if (armed) begin
         check(ro_valid === 1'b0, "ro_valid high while the core reset synchronizer releases");
         check(trig_flag === 1'b0, "trig_flag high while the core reset synchronizer releases");
+      end
+    end
+  end
+
+  // readout rate
+  // A window counts from the first edge with ro_valid high to the edge that takes ro_last, both included.
+  // ro_valid may drop between beats, so only a core reset ends the count early.
+  always @(posedge pre_core) begin
+    if (core_rst_n !== 1'b1) begin
+      rate_first = -1;
+    end else if (rate_first >= 0 || ro_valid === 1'b1) begin
+      if (rate_first < 0) begin
+        rate_first = core_edges;
+        rate_ready = 1'b1;
+        rate_adc = 0;
+      end
+      rate_ready &= (ro_ready === 1'b1);
+      if (adc_valid === 1'b1)
+        rate_adc++;
+      if (ro_valid === 1'b1 && ro_ready === 1'b1 && ro_last === 1'b1) begin
+        rate_cycles.push_back(int'(core_edges - rate_first + 1));
+        rate_ready_all.push_back(rate_ready);
+        rate_adc_high.push_back(rate_adc);
+        rate_first = -1;
       end
     end
   end
@@ -2037,6 +2067,81 @@ module kiewa_trg_tb;
     check(n_taken == 2, "bench: no window after the rejected one");
     check_counters("readout");
     check_status_idle();
+  endtask
+
+  // READOUT RATE
+  // accepted noise windows read with ro_ready high and adc_valid high in half the cycles at random
+  task automatic rate_windows(input int windows);
+    fresh_core();
+    load_random(0, 3);
+    net_one();
+    pretrigger_simple(64);
+    reg_write(A_IN_SHIFT, 0);
+    reg_write(A_CTRL, 3);
+    ro_ready_pct = 100;
+    ro_stall_pct = 0;
+    noise_amp = 40;
+    adc_valid_pct = 50;
+    adc_mode = ADC_NOISE;
+    for (int w = 0; w < windows; w++) begin
+      wait_words(words_written + 72);
+      window_now(8);
+      check(m_result_accept, "bench: rate window not accepted");
+      finish_window();
+    end
+    adc_valid_pct = 100;
+    check_counters("readout rate");
+    check_status_idle();
+  endtask
+
+  function automatic string rate_span(input int low, input int high, input int windows);
+    if (windows == 1)
+      return $sformatf("%0d cycles", low);
+    if (low == high)
+      return $sformatf("%0d cycles over %0d windows", low, windows);
+    return $sformatf("%0d to %0d cycles over %0d windows", low, high, windows);
+  endfunction
+
+  // windows read with ro_ready high throughout, split by the share of cycles with adc_valid high
+  task automatic rate_report(input int half_first, input int half_windows);
+    int full_low, full_high, full_count;
+    int half_low, half_high, half_count;
+    full_count = 0;
+    half_count = 0;
+    for (int w = 0; w < rate_cycles.size(); w++) begin
+      if (!rate_ready_all[w])
+        continue;
+      if (rate_adc_high[w] == rate_cycles[w]) begin
+        full_low = (full_count == 0 || rate_cycles[w] < full_low) ? rate_cycles[w] : full_low;
+        full_high = (full_count == 0 || rate_cycles[w] > full_high) ? rate_cycles[w] : full_high;
+        full_count++;
+      end else if (w >= half_first) begin
+        check(rate_adc_high[w] * 10 >= rate_cycles[w] * 4 && rate_adc_high[w] * 10 <= rate_cycles[w] * 6,
+              $sformatf("bench: adc_valid high in %0d of %0d cycles of readout window %0d", rate_adc_high[w],
+                        rate_cycles[w], w));
+        note($sformatf("readout window %0d: %0d cycles, adc_valid high in %0d of them", w, rate_cycles[w],
+                       rate_adc_high[w]));
+        half_low = (half_count == 0 || rate_cycles[w] < half_low) ? rate_cycles[w] : half_low;
+        half_high = (half_count == 0 || rate_cycles[w] > half_high) ? rate_cycles[w] : half_high;
+        half_count++;
+      end
+    end
+    check(full_count > 0, "bench: no window was read with ro_ready and adc_valid high in every cycle");
+    check(half_count == half_windows && rate_cycles.size() == half_first + half_windows,
+          $sformatf("bench: %0d of %0d rate windows measured", half_count, half_windows));
+    if (full_count > 0)
+      $display("readout: 193 beats in %s, ro_ready high, adc_valid high every cycle",
+               rate_span(full_low, full_high, full_count));
+    if (half_count > 0)
+      $display("readout: 193 beats in %s, ro_ready high, adc_valid high in about half the cycles",
+               rate_span(half_low, half_high, half_count));
+  endtask
+
+  task automatic test_readout_rate();
+    int first;
+    first = rate_cycles.size();
+    rate_windows(3);
+    rate_report(first, 3);
   endtask
 
   // AXI SLAVE
@@ -3802,6 +3907,7 @@ module kiewa_trg_tb;
     lost_maybe = -1;
     ro_last_at = -1;
     ro_last_edge = -1;
+    rate_first = -1;
     for (int t = 0; t < 256; t++)
       wmem_known[t] = 1'b0;
     shadow_reset();
@@ -3856,6 +3962,7 @@ module kiewa_trg_tb;
     if (test_name == "readout") begin
       test_readout();
       test_force_readout();
+      test_readout_rate();
       finish_run();
     end
   end
