@@ -420,13 +420,13 @@ A cluster is 7.4 um2. Every input of every spare, the clock, scan, scan-enable a
 The clusters are placed by a flow stage of their own (``flow/spare_cells.tcl``) after placement and before the clock tree. It finds the registers of the control units by name: the AXI slave and configuration registers, the pre-trigger, event control, trace-buffer control, layer sequencer, readout, the TAP and the MBIST controller. A greedy cover then puts a cluster at the free point that reaches the most registers not yet within 18 um of a cluster, until every register is, which leaves room under the 25 um that a change may need to travel for the grid and the legalizer. Centres keep 2 um from the macros, so that clusters also fit the 10 um memory channels, where the trace-buffer and wrapper registers sit. The band, the array, the accumulators and the memories then get a cluster at each point of a 45 um grid that no control cluster already serves. The clusters are legalized with the rest of the cells.
 
 =========================================  ==========================================  ===================================
-item                                       release 1.2 (make spare-cells)              main (runs/25-rtl-2.0)
+item                                       release 1.2 (make spare-cells)              main (runs/26-rtl-mends)
 =========================================  ==========================================  ===================================
-clusters                                   43 (29 for the control units, 14 coarse)    42
-spare cells                                2,150 (344 of them flops)                   2,100 (336 of them flops)
-spare area                                 319.7 um2, 1.99% of the 16,072 um2 of       312.3 um2, 1.94% of 16,075 um2
+clusters                                   43 (29 for the control units, 14 coarse)    43
+spare cells                                2,150 (344 of them flops)                   2,150 (344 of them flops)
+spare area                                 319.7 um2, 1.99% of the 16,072 um2 of       319.7 um2, 1.98% of 16,153 um2
                                            standard cells (1.5 to 3% asked)
-farthest control register from a cluster   20.3 um (AXI slave), at most 25 um asked    18.7 um (pre-trigger)
+farthest control register from a cluster   20.3 um (AXI slave), at most 25 um asked    20.1 um (AXI slave)
 =========================================  ==========================================  ===================================
 
 ``make spare-cells`` lists the spares by type and cluster on any database, checks their ties, their share of the cell area and the largest distance from a register of each control unit to a cluster centre, and fails on the placed database from before the spare stage, which has none. A metal-only change takes the nearest free spare of each type that it needs, as described in *kiewa-trg integration notes*, section Metal-only changes.
@@ -507,7 +507,7 @@ At most 28% of cells may be SLVT, about 29,400 of the 105,178 placed. The array 
 Scan chains
 ~~~~~~~~~~~
 
-There are 16 chains, stitched by placement and ordered again along the built clock tree, with lengths within 2% of each other. The plan counted about 900 flops a chain, and the layouts of releases 1.1 and 1.2 hold 20,992 scan flops, 1,312 a chain, so a shift takes about 13 us at 100 MHz. Release 1.3 added its two flops to chain 3, which then had 1,314. With the forced candidate in the RTL the 20,994 scan flops are stitched by the flow, and the layout of main holds 14 chains of 1,312 flops and two of 1,313 (runs/25-rtl-2.0).
+There are 16 chains, stitched by placement and ordered again along the built clock tree, with lengths within 2% of each other. The plan counted about 900 flops a chain, and the layouts of releases 1.1 and 1.2 hold 20,992 scan flops, 1,312 a chain, so a shift takes about 13 us at 100 MHz. Release 1.3 added its two flops to chain 3, which then had 1,314. With the forced candidate and the mends of runs/26-rtl-mends in the RTL the 21,003 scan flops are stitched by the flow, and the layout of main holds 11 chains of 1,313 flops and five of 1,312.
 
 Test
 ----

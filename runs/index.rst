@@ -413,3 +413,14 @@ One row for each run that decided something. Slack is the flow's own report (set
      - 16,075 um2 (sign-off)
      - 101,157
      - 25-rtl-2.0
+   * - mended RTL of 2.0 on the floorplan of 1.x, make signoff without recording: 28 checks passed, record failed on 3 items
+     - 01280b5
+     - sign-off
+     - +40.3 ps (sign-off)
+     - 0
+     - +9.84 ps (sign-off)
+     -
+     - 0
+     - 16,153 um2 (sign-off)
+     - 101,346
+     - 26-rtl-mends
