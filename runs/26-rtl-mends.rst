@@ -165,6 +165,8 @@ CI now runs the sign-off's coverage check with lock, design, bench and mutants (
 
 The row went in d61785a, with the record's excepted-endpoints row, since the count is 2,852 again as recorded for 1.2.
 
+The third trial, on a clean clone of 99eee26 in the same way, passed in 1,463 s, under the 30 minutes aimed at. Its function checks, coverage among them, took 284 s, and the coverage check ran beside the mutants.
+
 Not run or not checked
 ----------------------
 
