@@ -254,6 +254,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME).sha256: $(VIEW_FILES) $(RESULTS_DIR)/final.gds
 clean:
 	rm -rf $(RESULTS_DIR)
 
+# The readout time's bounds in the interface, from a cycle model of the readout and the read cursor.
+readout-bound:
+	python3 scripts/readout_bound.py --every
+	python3 scripts/readout_bound.py
+
 include mk/signoff.mk
 include mk/handoff.mk
 include tools/simulation.mk
@@ -267,4 +272,4 @@ include mk/products.mk
 include mk/eco.mk
 
 FORCE:
-.PHONY: synth floorplan place spares cts route eco final gds views clean FORCE
+.PHONY: synth floorplan place spares cts route eco final gds views clean readout-bound FORCE
