@@ -228,7 +228,7 @@ An accepted window leaves as 193 beats on ro_data. Beat 0 is the trigger word:
    * - [127:96]
      - PT_PRE as it was at the take in [102:96], 0 above
 
-Beats 1 to 192 carry the 384 window words, polarization 0 first, in ring order from the first word of the window. Beat b carries words 2(b-1) in ro_data[63:0] and 2(b-1)+1 in ro_data[127:64]. ro_last is high with beat 192. A beat is taken on an edge with ro_valid and ro_ready both high. While ro_valid is high and ro_ready low, ro_data and ro_last hold. With ro_ready held high, a window's 193 beats take 488 cycles, from the edge that presents beat 0 to the edge that takes beat 192, while samples arrive in every cycle, and 495 to 508 cycles with adc_valid high in half the cycles at random, because a read waits while the writer uses its macro (testbench run readout, four seeds). ro_valid is 0 while core_rst_n is low, without waiting for an edge.
+Beats 1 to 192 carry the 384 window words, polarization 0 first, in ring order from the first word of the window. Beat b carries words 2(b-1) in ro_data[63:0] and 2(b-1)+1 in ro_data[127:64]. ro_last is high with beat 192. A beat is taken on an edge with ro_valid and ro_ready both high. While ro_valid is high and ro_ready low, ro_data and ro_last hold. With ro_ready held high, a window's 193 beats take at most 490 cycles, from the edge that presents beat 0 to the edge that takes beat 192, while samples arrive in every cycle, and at most 579 cycles whatever adc_valid does; they take at least 482 cycles. The time varies because a read waits one cycle when the writer completes a word in either of the two macros that it reads, which depends on the phase of the writer's macro sequence at the start of the readout, on the pattern of adc_valid and on whether the writer jumps over the window meanwhile. ro_valid is 0 while core_rst_n is low, without waiting for an edge.
 
 AXI register map
 ----------------

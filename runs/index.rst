@@ -424,3 +424,14 @@ One row for each run that decided something. Slack is the flow's own report (set
      - 16,153 um2 (sign-off)
      - 101,346
      - 26-rtl-mends
+   * - readout time bounds from a cycle model of the readout and read cursor, no layout
+     - this record's commit
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 27-readout-bound
