@@ -37,6 +37,11 @@ The model was compared with a Verilator simulation of rtl/trace_buffer.sv and rt
 
 The figures measured before are inside the bounds: 488 cycles with samples in every cycle and 495 to 508 at half rate in runs/26-rtl-mends. With the jump left out (``python3 scripts/readout_bound.py --every --no-jump``), the model gives 486 to 488 cycles with a pair in every cycle, by the phase of the writer against the window's first bank.
 
+CI trial
+--------
+
+``bash .ci/run`` with an empty HOME and only the system's PATH on a clean clone of 6be6163 passed in 2,418 s, coverage included; it installed three Debian packages on this machine first.
+
 What was not done
 -----------------
 
